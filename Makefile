@@ -55,7 +55,7 @@ clean:
 
 # Rebuild to GDS, run the whole sign-off and record it, then the project's own checks
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/7_eco.gds
 	status=0; \
 	signoff run signoff/brx.toml -D flow=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory backend-check || status=1; \

@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BACKEND_THREADS ?= 8
 BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BACKEND_THREADS)
-BACKEND_PROGRESS := ^(cts|route|finish|timing|stream_gds|clock_report|scan_shift|xprop|check_targets|layout_image|PASS|FAIL|Error|ERROR)
+BACKEND_PROGRESS := ^(cts|route|finish|eco|timing|stream_gds|clock_report|scan_shift|xprop|check_targets|layout_image|PASS|FAIL|Error|ERROR)
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl constraints/brx_func.sdc
 
 # Run one stage with its log, show its progress lines, record its time,
@@ -21,12 +21,16 @@ define backend_stage
 	  exit $$status
 endef
 
-.PHONY: cts route final gds backend backend-check backend-check-broken
+.PHONY: cts route final eco gds backend backend-check backend-check-broken
+
+# The signed-off layout is the ECO stage's output
+SIGNED := $(FLOW_DIR)/7_eco
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.odb
-gds: $(FLOW_DIR)/6_final.gds
+eco: $(SIGNED).odb
+gds: $(SIGNED).gds
 backend: gds backend-check
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
@@ -39,17 +43,22 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/layout_ima
 	$(call backend_stage,6_final,$(BACKEND_ENV) openroad -no_init -exit flow/finish.tcl,$@ $(FLOW_DIR)/6_final.def)
 	$(call backend_stage,6_image,$(FLOW_PYTHON) flow/layout_image.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/reports/6_final.png)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
-	$(call backend_stage,6_gds,$(FLOW_PYTHON) flow/stream_gds.py $(FLOW_DIR)/6_final.def $@,$@)
+# Last repairs on the routed database, as a script of its own
+$(SIGNED).odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,7_eco,$(BACKEND_ENV) openroad -no_init -exit flow/eco.tcl,$@ $(SIGNED).def $(SIGNED).v)
+	$(call backend_stage,7_image,$(FLOW_PYTHON) flow/layout_image.py $(SIGNED).def $(FLOW_DIR)/reports/7_eco.png)
+
+$(SIGNED).gds: $(SIGNED).odb flow/stream_gds.py
+	$(call backend_stage,7_gds,$(FLOW_PYTHON) flow/stream_gds.py $(SIGNED).def $@,$@)
 
 # Run every own check of the final layout, and fail if any failed
-backend-check: $(FLOW_DIR)/6_final.odb
+backend-check: $(SIGNED).odb
 	@status=0; \
 	for corner in slow typical; do \
 	  $(MAKE) --no-print-directory backend-run STEP=clock_$$corner \
 	    COMMAND="$(BACKEND_ENV) CLOCK_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl" || status=1; \
 	done; \
-	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(FLOW_DIR)/6_final.v" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(SIGNED).v" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=xprop COMMAND="scripts/xprop" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=check_targets \
 	  COMMAND="$(BACKEND_ENV) openroad -no_init -exit scripts/check_targets" || status=1; \
@@ -63,10 +72,10 @@ backend-run:
 # Each check must fail on a bad input: a clock limit below the measured
 # figure, a netlist copy with one scan connection cut, an RTL run without
 # its core reset, and a layout copy over the SLVT share
-backend-check-broken: $(FLOW_DIR)/6_final.odb
+backend-check-broken: $(SIGNED).odb
 	@for case in \
 	  "clock_report|$(BACKEND_ENV) CLOCK_SKEW_PS=1 CLOCK_REPORT=build/backend/broken/clock_slow.txt openroad -no_init -exit scripts/clock_report.tcl|FAIL core_clk skew" \
-	  "scan_shift|scripts/scan_shift --netlist $(FLOW_DIR)/6_final.v --work build/backend/broken/scan_shift --break-chain 3|FAIL chain 3" \
+	  "scan_shift|scripts/scan_shift --netlist $(SIGNED).v --work build/backend/broken/scan_shift --break-chain 3|FAIL chain 3" \
 	  "xprop|scripts/xprop --work build/backend/broken/xprop --skip-core-reset|xprop: FAIL" \
 	  "check_targets|$(BACKEND_ENV) TARGETS_BREAK=slvt openroad -no_init -exit scripts/check_targets|FAIL slvt"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; command=$${rest%|*}; wanted=$${rest##*|}; \

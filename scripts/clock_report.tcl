@@ -7,7 +7,7 @@ proc setting {name default} {
   }
   return $default
 }
-set database_file [setting CLOCK_DB $flow_dir/6_final.odb]
+set database_file [setting CLOCK_DB $flow_dir/7_eco.odb]
 set corner [setting CLOCK_CORNER slow]
 set insertion_limit [setting CLOCK_INSERTION_PS 350]
 set skew_limit [setting CLOCK_SKEW_PS 80]

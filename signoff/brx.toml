@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+# The signed-off layout is the ECO stage's output
+layout = "7_eco"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$flow/$layout.odb"
+gds = "$flow/$layout.gds"
 
 [[mode]]
 name = "func"

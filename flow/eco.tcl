@@ -1,0 +1,372 @@
+# ECO on the routed and filled database of brx
+#
+# Sign-off's extraction of the final layout found the scan_en tree over the
+# library's 320 ps slew limit at some clock gate copies' SE pins (worst
+# 367 ps at FF). The tree was buffered in the clock tree stage on placement
+# estimates, and later repair skips it, since the functional constraints
+# hold scan_en constant. This stage measures the tree on the flow's own
+# extraction, splits the load of each net that is over its share of the
+# limit among new buffers near the loads, repairs any path left within
+# a few ps of its setup or hold limit, and routes the change
+# incrementally.
+source flow/settings.tcl
+set_thread_count [expr {min($thread_count, 8)}]
+
+read_db $flow_dir/6_final.odb
+source flow/corners.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc constraints/brx_func.sdc
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# A net of the tree is split when the slew at one of its loads exceeds
+# three quarters of the 320 ps limit, which leaves room for the change in
+# wiring that the incremental route brings to its neighbours.
+set split_slew_ps 240.0
+set most_loads 16
+set most_span 30.0
+set buffer_cell BUFx8_ASAP7_75t_L
+
+# Cells to move by a number of sites, and why (see below)
+set drc_moves {
+  {u_lms_update.g_tap\[5\].u_tap_gate.u_icg} 1
+  "V1.S.2 at (135.11, 54.71): the clock net's via on CLK stood 18 nm corner to corner from the cell's own V1"
+}
+
+# Timing repair margins on the extracted parasitics, in ps
+set setup_margin_ps 5
+set hold_margin_ps 5
+
+# The final stage's extraction of the routed layout. Extraction in this
+# session would drop the router's patches from the wires that the
+# incremental route keeps, and the router then found over 500,000
+# violations on a trial.
+read_spef -corner slow $flow_dir/6_final.spef
+read_spef -corner fast $flow_dir/6_final.spef
+file delete $report_dir/7_eco_timing.txt
+report_corner_slack before $report_dir/7_eco_timing.txt
+
+# The scan_en tree: the port's net, and the nets behind each buffer on it
+proc scan_enable_tree {block} {
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    error "eco: no scan_en port"
+  }
+  set pending [list [$port getNet]]
+  set tree {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# The worst slew over both corners at a net's loads, in ps
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$term getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Halve a list of {term x y} along the longer side until each part has
+# at most most_pins loads within most_span of half perimeter
+proc split_loads {loads most_pins most_span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $most_pins && $width + $height <= $most_span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $most_pins $most_span] \
+    [split_loads [lrange $sorted $half end] $most_pins $most_span]]
+}
+
+# The slews are read with scan_en free, as in shift, where it switches
+unset_case_analysis [get_ports scan_en]
+set tree [scan_enable_tree $block]
+set over {}
+foreach net $tree {
+  set slew [worst_load_slew $net]
+  if {$slew > $split_slew_ps} {
+    lappend over $net
+    puts [format "eco: %s has %.1f ps at a load, over %.0f ps" [$net getName] $slew $split_slew_ps]
+  }
+}
+puts "eco: [llength $over] of [llength $tree] scan_en nets to split"
+
+# Edit under incremental global routing
+remove_fillers
+global_route -start_incremental
+set old_insts {}
+foreach inst [$block getInsts] {
+  lappend old_insts $inst [$inst getPlacementStatus]
+}
+set touched {}
+set added 0
+foreach net $over {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    lappend loads [list [$term getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  lappend touched [$net getName]
+  set index 0
+  foreach cluster [split_loads $loads $most_loads $most_span] {
+    set xs [lmap load $cluster {lindex $load 1}]
+    set ys [lmap load $cluster {lindex $load 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name "eco_[$net getName]_$index"
+    # One pin at a time: a list of escaped names loses its escapes
+    set pins {}
+    foreach load $cluster {
+      set pin [get_pins [lindex $load 0]]
+      if {$pin eq ""} {
+        error "eco: no pin [lindex $load 0]"
+      }
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_out
+    set first [$block findITerm [lindex $cluster 0 0]]
+    set driver [[$first getNet] getName]
+    if {$driver eq [$net getName]} {
+      error "eco: no buffer was put ahead of [lindex $cluster 0 0]"
+    }
+    lappend touched $driver
+    if {!$added} {
+      set buffer [[[$block findNet $driver] getFirstOutput] getInst]
+      lassign [$buffer getLocation] bx by
+      puts [format "eco: first buffer %s at %.2f %.2f um, cluster centre %.2f %.2f um" \
+        [$buffer getName] [expr {double($bx) / $units}] [expr {double($by) / $units}] $x $y]
+    }
+    incr added
+    incr index
+  }
+}
+puts "eco: $added buffers added"
+
+# Repair what the extracted timing leaves within its margins, with scan_en
+# held again as in func. The margins are smaller than the route stage's,
+# since these parasitics are the extracted ones.
+set_case_analysis 0 [get_ports scan_en]
+set masters {}
+foreach {inst status} $old_insts {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
+
+# Nets of the cells that repair added or resized
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[string match eco_net* $name]} continue
+  incr changed
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      lappend touched [[$term getNet] getName]
+    }
+  }
+}
+# and the nets that gained or lost pins, where a buffer was removed
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+    lappend touched $name
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: timing repair added, resized or removed $changed cells; [llength $touched] nets to route again"
+
+# Cells whose pins the router reached with a via that breaks a rule the
+# router does not know, as sign-off's DRC found them, each with its reason.
+# A move by one site puts the pin on another offset to the M1 tracks, so
+# that the router finds other access points there.
+foreach {name sites reason} $drc_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move"
+  }
+  lassign [$inst getLocation] x y
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set box [$inst getBBox]
+  set moved 0
+  foreach step [list $sites [expr {-$sites}]] {
+    set x0 [expr {[$box xMin] + $step * $site_width}]
+    set x1 [expr {[$box xMax] + $step * $site_width}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      if {[$obox xMin] < $x1 && [$obox xMax] > $x0 && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setLocation [expr {$x + $step * $site_width}] $y
+      set moved $step
+      break
+    }
+  }
+  if {!$moved} {
+    error "eco: no free site beside $name"
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      lappend touched [[$term getNet] getName]
+    }
+  }
+  puts "eco: $name moved by $moved sites: $reason"
+}
+set touched [lsort -unique $touched]
+
+# Legalize the new, resized and moved cells only: everything else stays
+# put. New cells keep a site free on each side, to leave the router room
+# at their neighbours' pins.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+set_placement_padding -left 1 -right 1 -instances [get_cells $new_cells]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+set_placement_padding -left 0 -right 0 -instances [get_cells $new_cells]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {DPL-0\d+} $placement_log]} {
+  error "eco: the placement is not legal:\n$placement_log"
+}
+
+# Drop the wiring of the split and repaired nets, so that the router draws
+# them anew
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+
+# Detailed route of the change. Where the router rips up a net that the
+# ECO did not touch, it can find a pin with no access point among the kept
+# wires (DRT-1231, seen on a trial at a scan input beside a new buffer).
+# The wires of that pin's cell are then dropped too, and the route runs
+# again, at most four times.
+proc drop_cell_wires {block pin_name} {
+  set term [$block findITerm $pin_name]
+  if {$term eq "NULL"} {
+    error "eco: no pin $pin_name"
+  }
+  foreach cell_term [[$term getInst] getITerms] {
+    set net [$cell_term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wires of [$net getName] dropped for $pin_name"
+  }
+}
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log {
+      detailed_route -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    }
+  } message]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  foreach {- pin} $pins {
+    drop_cell_wires $block $pin
+  }
+  puts "eco: detailed route attempt $attempt stopped at a pin without access, routing again"
+}
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed routing"
+if {$violations} {
+  write_db $flow_dir/7_eco_failed.odb
+  error "eco: $violations violations remain, see $report_dir/7_eco_drc.rpt"
+}
+
+# Fill the rows again, as the final stage does
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {DPL-0\d+} $placement_log]} {
+  error "eco: the placement is not legal after fill:\n$placement_log"
+}
+
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog -remove_cells [concat $tap_cell $fillers] $flow_dir/7_eco.v
+
+# Time and measure the changed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/7_eco.spef
+read_spef -corner slow $flow_dir/7_eco.spef
+read_spef -corner fast $flow_dir/7_eco.spef
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack after $report_dir/7_eco_timing.txt
+unset_case_analysis [get_ports scan_en]
+set worst 0.0
+foreach net [scan_enable_tree $block] {
+  set worst [expr {max($worst, [worst_load_slew $net])}]
+}
+puts [format "eco: worst scan_en load slew %.1f ps after the change" $worst]
+if {$worst > $split_slew_ps} {
+  error [format "eco: the scan_en tree still has %.1f ps at a load" $worst]
+}

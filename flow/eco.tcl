@@ -313,9 +313,8 @@ proc drop_cell_wires {block pin_name} {
 }
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable route_log {
-      detailed_route -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    }
+    tee -variable route_log [list detailed_route -output_drc $report_dir/7_eco_drc.rpt \
+      -drc_report_iter_step 10 -verbose 1]
   } message]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]

@@ -293,7 +293,7 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 
 # Detailed route of the change. Where the router rips up a net that the
 # ECO did not touch, it can find a pin with no access point among the kept
-# wires (DRT-1231, seen on a trial at a scan input beside a new buffer).
+# wires (DRT-1231, seen on a trial at a scan input on an untouched net).
 # The wires of that pin's cell are then dropped too, and the route runs
 # again, at most four times.
 proc drop_cell_wires {block pin_name} {

@@ -68,3 +68,9 @@ their typical-only view.
 
 Not run yet on this design: the final database, GDS, and every sign-off check
 after placement.
+
+A whole sign-off run on the final-2 layout later failed two checks,
+``electrical`` (scan_en slew at clock gate SE pins, worst 367 ps against
+320 ps at FF) and ``drc`` (one V1.S.2 marker), and passed every other. The
+ECO stage that mends both, and the clean rebuild that was signed off, are in
+`Final-3 <final_3.rst>`_.

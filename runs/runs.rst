@@ -5,7 +5,8 @@ Each row is a run of the flow that decided something. WNS and TNS are setup
 slack in ``func`` at SS at the last stage with a timing report, with ideal
 clocks before the tree and global route parasitics after it. Hold is at FF.
 Area is the standard-cell area with taps after placement. A dash is a figure
-the run did not reach. The DRC count is the detailed router's.
+the run did not reach. The DRC count is the detailed router's. For final-3,
+WNS and hold are sign-off's, on the extracted layout after the ECO stage.
 
 ===============  ==============  ======  ======  =======  ========  ===  ========  ================================
 run              stage reached   WNS ps  TNS ps  hold ps  overflow  DRC  area um2  record
@@ -15,4 +16,5 @@ place-n2-ripple  placement       -140    -       -        -         -    -      
 place-n2         placement       -3.5    -16.0   -        -         -    7,030     `Placement <place_n2.rst>`_
 final-1          detailed route  -9.5    -69.8   +13.7    0         0    7,052     `Back end <backend_freeze.rst>`_
 final-2          GDS             +2.9    0       +9.1     0         0    7,052     `Back end <backend_freeze.rst>`_
+final-3          sign-off        +10.4   0       +4.3     0         0    7,052     `Final-3 <final_3.rst>`_
 ===============  ==============  ======  ======  =======  ========  ===  ========  ================================

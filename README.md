@@ -9,39 +9,52 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Placed design](runs/place_n2.png)
+![Routed design, run final-3](runs/final_3.png)
 
-The block is not signed off. The frozen RTL has been placed, given its clock
-tree, routed with no router violation and streamed to GDS. A whole sign-off
-run is the next step. The RTL was frozen at commit
-7208117; later RTL changes need a reason from a report, a review or a failing
-test. The block is one flat level, so the flat timing check across a
-hierarchy does not apply.
+The block is signed off: `make signoff` on a clean checkout rebuilds it from
+synthesis to GDS and `signoff run signoff/brx.toml` ends in SIGNOFF PASS, in
+both modes (`func` and `shift`), in run final-3. One target that the command
+does not measure is missed and stands in `signoff/pending`: the share of
+flops behind a clock gate whose enable holds the stall. The RTL was frozen
+at commit 7208117; later RTL changes need a reason from a report, a review or
+a failing test. The block is one flat level, so the flat timing check across
+a hierarchy does not apply.
 
 ## Targets
 
+Figures are from run final-3 (`runs/final_3.rst`): sign-off's figures where
+sign-off measures them, otherwise `make backend-check`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, `func` at SS | slack >= 0 at 1.0 GHz | +8.8 ps placed (ideal clocks); +3.2 ps after the tree; -1.4 ps after global route repair; +2.9 ps routed, by the flow's own extraction | final-1, final-2 |
-| hold, `func` at FF | slack >= 0 | +7.1 ps after the tree; +9.1 ps routed, by the flow's own extraction | final-1, final-2 |
-| placed cells | about 50,000 | 52,923 and 1,979 taps | final-1 |
-| utilization | 53% | 52.99% as planned, 53.2% after repair | final-1 |
-| outline | 1.6:1, fixed at freeze | core 170.21 x 106.38 um, die 172.37 x 108.54 um | final-1 |
-| SLVT share | at most 28% of cells | 3.7% | final-1 |
-| insertion delay | at most 350 ps at SS | 124 to 274 ps, estimated after the tree | final-1 |
-| skew | within 80 ps | 151 ps, estimated after the tree (missed) | final-1 |
-| routing | no overflow, M1 to M7 | no overflow on M2 to M7, 0 router violations | final-2 |
-| gated flops | at least 85%, stall in every enable | 79.2% of all flops behind a gate whose enable holds the stall, 91.8% of core_clk flops (missed) | back-end trial on the pre-freeze placement |
+| setup, `func` | slack >= 0 at 1.0 GHz | +10.4 ps SS, +130.4 ps TT, +179.5 ps FF | final-3, sign-off |
+| hold, `func` | slack >= 0 | +10.8 ps SS, +7.9 ps TT, +4.3 ps FF | final-3, sign-off |
+| setup and hold, `shift` | slack >= 0 at 100 MHz | setup +640.3 ps, hold +4.3 ps (worst corners) | final-3, sign-off |
+| placed cells | about 50,000 | 52,923 and 1,979 taps after placement; 58,381 after the tree, repair and ECO | final-3 |
+| utilization | 53% | 52.99% as planned, 53.2% after repair | final-3, own check |
+| outline | 1.6:1, fixed at freeze | core 170.21 x 106.38 um (18,107 um2), die 172.37 x 108.54 um (18,709 um2) | final-3 |
+| SLVT share | at most 28% of cells | 4.0% of 58,381 | final-3, own check |
+| insertion delay | at most 350 ps at SS | 257.1 ps at most, routed and extracted | final-3, own check |
+| skew | within 80 ps | 63.1 ps over flops, clock gates and SRAM clock pins | final-3, own check |
+| clock slew | at most 60 ps | 51.5 ps core_clk, 41.9 ps ring_clk at TT | final-3, own check |
+| routing | no overflow, M1 to M7 | no overflow, 0 router violations, no wire above M7 | final-3 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 opens, 0 shorts | final-3, sign-off |
+| IR drop | 3% per rail | 1.12% VDD, 1.04% VSS, static | final-3, sign-off |
+| gated flops | at least 85%, stall among the enables | 79.6% of 4,461 flops (92.0% of core_clk flops, 98.6% behind any gate): missed | final-3, own check |
 | throughput | 1 symbol per cycle | 1.0 | sign-off bench, workload run |
 | acquisition hold | at most 1,400 cycles | 1,093 | sign-off bench, workload run |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | sign-off bench, workload run |
 | PLL loop latency | at most 12 cycles | 9 | plan, model test |
 | LMS loop latency | at most 10 cycles | 7 | plan, model test |
-| coverage | 90% of lines and branches | 99.5% and 99.6% | sign-off coverage at freeze |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants at freeze |
-| IR drop | 3% per rail | not measured yet | |
+| coverage | 90% of lines and branches | 99.5% and 99.6% | final-3, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | final-3, sign-off |
 
-Run final-1 and the earlier runs are recorded in `runs/`.
+The DRC check draws 40 of the die's 198 windows of 10 um. Four draws on the
+final-3 layout found one marker, which the ECO stage removes; the rest of the
+die has not been through the deck.
+
+Every run is recorded in `runs/`, and `runs/signoff.csv` holds the figures of
+the recorded sign-off run.
 
 ## Repository
 
@@ -74,6 +87,10 @@ Python packages, runs it, takes the flow through placement with its own checks
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/flow` |
 | `make flow-ci` | placement, the floorplan and scan check, and the checks on damaged copies |
 | `make early` | sign-off's early checks on the placed database |
+| `make cts`, `make route`, `make final`, `make eco`, `make gds` | the back end's stages into `build/flow`; `make gds` streams the ECO stage's layout |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record`, then `make backend-check` |
+| `make backend-check` | the own checks of the final layout: clock insertion, skew and slew, scan shift, four-state simulation, targets |
+| `make backend-check-broken` | each own check on a damaged input, where it must fail |
 
 Tools the project needs: `signoff` (the sign-off command), Yosys with
 read_slang, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, and
@@ -84,13 +101,23 @@ run that ends in SIGNOFF PASS signs the block off.
 
 ## Open items
 
-- Run final-2 reached a routed final database and GDS with 0 router
-  violations, but no sign-off check has been run on them, and the hand-off
-  views have not been written (see `runs/backend_freeze.rst`). The final and
-  route stages of that run were taken from copies of the scripts kept beside
-  the run, which the committed scripts may have moved on from.
-- The clock skew after the tree is 151 ps, against 80 ps, in run final-2. That figure is the tree's estimate before routing. A back-end trial on the pre-freeze placement, with the same split of spread clock gates into copies, measured 262 ps insertion and 65 ps skew after extraction; the routed final-2 has not been measured yet.
-- The gated-flop target is missed: the input FIFO, the port registers and the ring_clk registers sit outside the stall by design, which leaves 79.2% of flops behind a stall-enabled gate.
+- The gated-flop target is missed, and stands in `signoff/pending`: 79.6% of
+  flops sit behind a gate whose enable holds the stall, against 85%. The
+  plan keeps the ring_clk registers (603 flops, 13.5%), the port registers
+  and the input FIFO outside the core_clk stall, so the target cannot be met
+  as the requirement words it; 98.6% of flops are behind some gate, and 92.0%
+  of the core_clk flops behind a stall-enabled one. The own check reads the
+  stall structurally, by net name: the input FIFO's gates take the stall
+  through their pop term in the RTL, but synthesis rebuilt that term from the
+  occupancy registers, so the check does not count them (224 flops; with
+  them the share would be 84.6%).
+- Hold at FF is +4.3 ps at sign-off. A flat timing run at the top may read
+  hold inside a block a few ps worse than the block alone.
+- The hand-off views (LEF, Liberty per corner, SPEF, SDC) have no make target
+  yet; the final netlist and SPEF are written by the ECO stage.
+- The scan_en tree is built in the clock tree stage on placement estimates
+  and mended by the ECO stage; the clock tree stage itself does not yet
+  buffer it to the extracted limit.
 - Mutant survivor 4, a bit of one of the FFT's Booth product rows, only moves
   the FFT's lowest bits; it needs a tone case drawn to be sensitive to it, as
   the malformed case has for the lost RAM bit.

@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BACKEND_THREADS ?= 8
 BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BACKEND_THREADS)
-BACKEND_PROGRESS := ^(cts|route|finish|eco|timing|stream_gds|clock_report|scan_shift|xprop|check_targets|layout_image|PASS|FAIL|Error|ERROR)
+BACKEND_PROGRESS := ^(cts|route|finish|eco|views|timing|stream_gds|clock_report|scan_shift|xprop|check_targets|layout_image|PASS|FAIL|Error|ERROR)
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl constraints/brx_func.sdc
 
 # Run one stage with its log, show its progress lines, record its time,
@@ -21,7 +21,7 @@ define backend_stage
 	  exit $$status
 endef
 
-.PHONY: cts route final eco gds backend backend-check backend-check-broken
+.PHONY: cts route final eco gds views backend backend-check backend-check-broken
 
 # The signed-off layout is the ECO stage's output
 SIGNED := $(FLOW_DIR)/7_eco
@@ -50,6 +50,21 @@ $(SIGNED).odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl $(BACKEND_COMMON)
 
 $(SIGNED).gds: $(SIGNED).odb flow/stream_gds.py
 	$(call backend_stage,7_gds,$(FLOW_PYTHON) flow/stream_gds.py $(SIGNED).def $@,$@)
+
+# Hand-off views in $(FLOW_DIR)/views: GDS, abstract LEF, a Liberty timing
+# model per corner (each written in a session of its own), netlist, SPEF
+# and the integration SDC
+VIEWS := $(FLOW_DIR)/views
+views: $(VIEWS)/brx_engine.gds
+$(VIEWS)/brx_engine.gds: $(SIGNED).gds flow/views.tcl $(BACKEND_COMMON)
+	@rm -rf $(VIEWS)
+	$(call backend_stage,8_views_slow,$(BACKEND_ENV) VIEW_CORNER=slow openroad -no_init -exit flow/views.tcl,)
+	$(call backend_stage,8_views_typical,$(BACKEND_ENV) VIEW_CORNER=typical openroad -no_init -exit flow/views.tcl,)
+	$(call backend_stage,8_views_fast,$(BACKEND_ENV) VIEW_CORNER=fast openroad -no_init -exit flow/views.tcl,)
+	cp $(SIGNED).v $(VIEWS)/brx_engine.v
+	cp $(SIGNED).spef $(VIEWS)/brx_engine.spef
+	cp $(SIGNED).gds $@
+	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
 # Run every own check of the final layout, and fail if any failed
 backend-check: $(SIGNED).odb

@@ -95,7 +95,19 @@ mutants                            90% (27 of 30), control 85% (17 of 20)
 
 The DRC runs on a draw of 40 of the die's 198 windows of 10 um. The marker
 fixed by the ECO showed in the default draw; three more draws on the final-3
-GDS before the ECO (seeds 21, 22, 23) found none.
+GDS before the ECO (seeds 21, 22, 23) found none, and two draws on the ECO
+layout (seeds 31 and 32) passed as well. Windows outside these draws have not
+been through the deck.
+
+Hand-off views
+--------------
+
+``make views`` wrote the views from the ECO layout in 2 minutes: GDS,
+abstract LEF (172.368 x 108.54 um, 161 pins), Liberty timing models at SS,
+TT and FF, each from a session with only that corner's cells loaded,
+netlist, SPEF and the integration SDC with the port budgets resolved. The
+clock-to-output of ``sym_valid`` at the smallest load reads 351.8 ps at SS,
+261.8 ps at TT and 210.2 ps at FF.
 
 Own checks
 ----------

@@ -50,8 +50,9 @@ sign-off measures them, otherwise `make backend-check`.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | final-3, sign-off |
 
 The DRC check draws 40 of the die's 198 windows of 10 um. Four draws on the
-final-3 layout found one marker, which the ECO stage removes; the rest of the
-die has not been through the deck.
+final-3 layout before the ECO found one marker, which the ECO stage removes;
+three draws after it (the recorded run and seeds 31 and 32) found none. Windows
+outside these draws have not been through the deck.
 
 Every run is recorded in `runs/`, and `runs/signoff.csv` holds the figures of
 the recorded sign-off run.
@@ -88,6 +89,7 @@ Python packages, runs it, takes the flow through placement with its own checks
 | `make flow-ci` | placement, the floorplan and scan check, and the checks on damaged copies |
 | `make early` | sign-off's early checks on the placed database |
 | `make cts`, `make route`, `make final`, `make eco`, `make gds` | the back end's stages into `build/flow`; `make gds` streams the ECO stage's layout |
+| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty timing models at SS, TT and FF (one session each), netlist, SPEF, integration SDC |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record`, then `make backend-check` |
 | `make backend-check` | the own checks of the final layout: clock insertion, skew and slew, scan shift, four-state simulation, targets |
 | `make backend-check-broken` | each own check on a damaged input, where it must fail |
@@ -113,8 +115,10 @@ run that ends in SIGNOFF PASS signs the block off.
   them the share would be 84.6%).
 - Hold at FF is +4.3 ps at sign-off. A flat timing run at the top may read
   hold inside a block a few ps worse than the block alone.
-- The hand-off views (LEF, Liberty per corner, SPEF, SDC) have no make target
-  yet; the final netlist and SPEF are written by the ECO stage.
+- The hand-off views from `make views` were written once on the final-3
+  layout and read by eye (pin count, outline, clock-to-output per corner); no
+  top level has read them yet. The SPEF is the flow's extraction with its
+  one rule set, not one per corner.
 - The scan_en tree is built in the clock tree stage on placement estimates
   and mended by the ECO stage; the clock tree stage itself does not yet
   buffer it to the extracted limit.

@@ -125,3 +125,7 @@ Own checks
   M7. The gated-flop target fails: 79.6% of 4,461 flops sit behind a gate
   whose enable holds the stall (92.0% of the 3,858 core_clk flops, 98.6%
   behind any gate), against 85%.
+
+``make backend-check-broken`` on the same layout: each own check failed on
+its damaged input (a 1 ps skew limit, chain 3 cut in a netlist copy, the
+four-state run without its core reset, a copy turned 53.2% SLVT).

@@ -32,24 +32,51 @@ file delete $report_dir/5_route_timing.txt
 report_corner_slack global $report_dir/5_route_timing.txt
 repair_design
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 
 # Mend the scan_en tree for shift on these parasitics. They read the loads
 # of run final-3 up to 67 ps under the flow's extraction, so a target of
 # 150 ps leaves room under the ECO's 240 ps.
 source flow/scan_enable.tcl
-repair_scan_enable $block route 150
 
-detailed_placement
-tee -variable placement_log {check_placement -verbose}
-if {[regexp {DPL-0\d+} $placement_log]} {
-  error "route: the placement is not legal:\n$placement_log"
+proc worst_setup {corner} {
+  set worst inf
+  foreach path_end [find_timing_paths -scenes $corner -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
 }
-global_connect
-global_route -congestion_report_file $report_dir/5_congestion_repair.rpt -congestion_iterations 100
-estimate_parasitics -global_routing
-report_corner_slack repaired $report_dir/5_route_timing.txt
+
+# Setup, then hold, then a new global route, measured on that route. In
+# final-4 one such round reached +9.9 ps of setup at SS, but the hold
+# buffers (2,984) and the new route left 5 endpoints failing by up to
+# 23.8 ps, and sign-off then read -0.3 ps on one. On a trial from final-4's
+# tree database, each new route after a repair at a 10 ps margin moved the
+# worst slack again: -23.8, +1.9 and -0.3 ps in three rounds. So the
+# margin is 20 ps, and the round is repeated on the new route's parasitics,
+# which detailed routing follows, until setup at SS keeps 5 ps, at most
+# three times.
+set setup_margin_ps 20
+set round_limit 3
+for {set round 1} {$round <= $round_limit} {incr round} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+  report_corner_slack "setup $round" $report_dir/5_route_timing.txt
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+  report_corner_slack "hold $round" $report_dir/5_route_timing.txt
+  repair_scan_enable $block route 150
+
+  detailed_placement
+  tee -variable placement_log {check_placement -verbose}
+  if {[regexp {DPL-0\d+} $placement_log]} {
+    error "route: the placement is not legal:\n$placement_log"
+  }
+  global_connect
+  global_route -congestion_report_file $report_dir/5_congestion_repair.rpt -congestion_iterations 100
+  estimate_parasitics -global_routing
+  report_corner_slack "routed $round" $report_dir/5_route_timing.txt
+  set worst [worst_setup slow]
+  puts [format "route: round %d leaves %.1f ps of setup at SS on the new global route" $round $worst]
+  if {$worst >= 5.0} break
+}
 report_scan_enable $block rerouted
 write_guides $flow_dir/5_route.guide
 write_db $flow_dir/5_1_global.odb

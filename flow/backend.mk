@@ -94,6 +94,7 @@ backend-check: $(SIGNED).odb
 	done; \
 	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(SIGNED).v" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=xprop COMMAND="scripts/xprop" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=xprop_netlist COMMAND="scripts/xprop --netlist $(SIGNED).v" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=check_targets \
 	  COMMAND="$(BACKEND_ENV) openroad -no_init -exit scripts/check_targets" || status=1; \
 	if [ $$status -ne 0 ]; then echo "backend: FAIL, some checks failed, see $(FLOW_DIR)/logs"; fi; \
@@ -104,13 +105,14 @@ backend-run:
 	$(call backend_stage,$(STEP),$(COMMAND),)
 
 # Each check must fail on a bad input: a clock limit below the measured
-# figure, a netlist copy with one scan connection cut, an RTL run without
-# its core reset, and a layout copy over the SLVT share
+# figure, a netlist copy with one scan connection cut, an RTL and a
+# netlist run without the core reset, and a layout copy over the SLVT share
 backend-check-broken: $(SIGNED).odb
 	@for case in \
 	  "clock_report|$(BACKEND_ENV) CLOCK_SKEW_PS=1 CLOCK_REPORT=build/backend/broken/clock_slow.txt openroad -no_init -exit scripts/clock_report.tcl|FAIL core_clk skew" \
 	  "scan_shift|scripts/scan_shift --netlist $(SIGNED).v --work build/backend/broken/scan_shift --break-chain 3|FAIL chain 3" \
 	  "xprop|scripts/xprop --work build/backend/broken/xprop --skip-core-reset|xprop: FAIL" \
+	  "xprop_netlist|scripts/xprop --netlist $(SIGNED).v --work build/backend/broken/xprop_netlist --skip-core-reset|xprop: FAIL, the bench failed" \
 	  "check_targets|$(BACKEND_ENV) TARGETS_BREAK=slvt openroad -no_init -exit scripts/check_targets|FAIL slvt" \
 	  "check_targets_stall|$(BACKEND_ENV) TARGETS_BREAK=stall_cut openroad -no_init -exit scripts/check_targets|FAIL stall_gates"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; command=$${rest%|*}; wanted=$${rest##*|}; \

@@ -51,10 +51,12 @@ proc worst_setup {corner} {
 # buffers (2,984) and the new route left 5 endpoints failing by up to
 # 23.8 ps, and sign-off then read -0.3 ps on one. On a trial from final-4's
 # tree database, each new route after a repair at a 10 ps margin moved the
-# worst slack again: -23.8, +1.9 and -0.3 ps in three rounds. So the
-# margin is 20 ps, and the round is repeated on the new route's parasitics,
-# which detailed routing follows, until setup at SS keeps 5 ps, at most
-# three times.
+# worst slack again: -23.8, +1.9 and -0.3 ps in three rounds, and the last
+# route read +2.9 ps once detailed and extracted. So the margin is 20 ps,
+# and the round is repeated on the new route's parasitics, which detailed
+# routing follows, until setup at SS keeps 5 ps, at most three times. Run
+# final-5 needed two rounds (-19.1, then +13.0 ps) and read +16.5 ps at the
+# final stage.
 set setup_margin_ps 20
 set round_limit 3
 for {set round 1} {$round <= $round_limit} {incr round} {

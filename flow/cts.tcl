@@ -199,6 +199,43 @@ foreach {term net} $sram_clocks {
     [expr {double($distance) / $units}]]
 }
 
+# Hang each clock pin that the tree builder left on a trunk net, one that
+# also drives tree buffers, on the leaf nearest to it. In final-5 one clock
+# gate sat on a third-level net, 30 ps ahead of every other pin at SS, and
+# the skew over flops, gates and SRAMs read 91.1 ps against 80.
+set trunk_pins 0
+foreach port {core_clk ring_clk} {
+  set root [[$block findBTerm $port] getNet]
+  set frontier [list $root]
+  set trunk_loads {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set buffers {}
+    set others {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        lappend buffers [[[$term getInst] findITerm Y] getNet]
+      } else {
+        lappend others $term
+      }
+    }
+    if {[llength $buffers]} {
+      lappend frontier {*}$buffers
+      lappend trunk_loads {*}$others
+    }
+  }
+  foreach term $trunk_loads {
+    set trunk [[$term getNet] getName]
+    lassign [hang_on_nearest $term [dict get $leaves [$root getName]]] leaf distance
+    puts [format "cts: [[$term getInst] getName] moved from trunk net $trunk to [$leaf getName], %.1f um from its driver" \
+      [expr {double($distance) / $units}]]
+    incr trunk_pins
+  }
+}
+puts "cts: $trunk_pins clock pins moved from trunk nets to leaves"
+
 # Time the tree, with port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/brx_func.sdc

@@ -261,6 +261,9 @@ def backtoback():
     return case
 
 
+RING_LONE_REAL_ADDRESS = brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXY * brx_model.TAPS + 1)
+
+
 def ring(taps=brx_model.TAPS):
     rng = numpy.random.default_rng(404)
     case = Case("ring")
@@ -295,6 +298,10 @@ def ring(taps=brx_model.TAPS):
     write(operations, 3, brx_model.ADDRESS_PLL_PREAMBLE, 0x0001)
     write(operations, 3, brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXX * taps + 1), 1024)
     write(operations, 3, brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXX * taps + 1) + 1, 0)
+
+    # Write tap 1 of hxy's real part alone, so that a write that also lands in
+    # the imaginary part shows in the read-back and the filtering
+    write(operations, 3, RING_LONE_REAL_ADDRESS, 80)
 
     # Invalidate everything before burst 7
     write(operations, 7, brx_model.ADDRESS_INVALIDATE, 0x0100)
@@ -354,6 +361,18 @@ def without_operations(case, keep):
     return [symbol.pack() for symbol in variant.engine.symbols]
 
 
+def with_leaked_real_part(case, address):
+    # Run the case again with every write of one tap's real part also written to its imaginary part
+    operations = []
+    for operation in case.operations:
+        operations.append(operation)
+        if operation.address == address:
+            operations.append(brx_model.RingOperation(operation.burst, address + 1, operation.data))
+    variant = Case(case.name, case.beats, case.truth_by_burst, operations)
+    variant.run()
+    return [symbol.pack() for symbol in variant.engine.symbols]
+
+
 def check(case):
     engine = case.engine
     symbols = [symbol.pack() for symbol in engine.symbols]
@@ -373,6 +392,8 @@ def check(case):
             problems.append("output does not depend on the invalidates")
         if without_operations(case, lambda op: op.burst != 3) == symbols:
             problems.append("output does not depend on the mid-burst configuration change")
+        if with_leaked_real_part(case, RING_LONE_REAL_ADDRESS) == symbols:
+            problems.append("output does not show a real part write that also lands in the imaginary part")
     if case.name == "saturate":
         if max(trace.tracking.tap_peak for trace in engine.bursts) != 2047:
             problems.append("no tap accumulator reaches +2047")

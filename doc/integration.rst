@@ -93,18 +93,21 @@ those pins, so add the block's clock insertion (the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path``) to each budget, as
 ``scripts/read_views.tcl`` does.
 
-``make views-check`` read the views of run final-3 back under a one-instance
-top (``scripts/read_views.tcl``), with the budgets moved by the models'
-insertion. Final-4 has no views yet, since its ECO stage did not end.
+``make views-check`` read the views of release 1.0 back under a
+one-instance top (``scripts/read_views.tcl``), with the budgets moved by the
+models' insertion (159.7 to 212.9 ps at SS, 111.1 to 146.3 ps at FF).
 
-=======  ==============  ==============  ==============  =============
-corner   ``sym_valid``   ``burst_valid`` ``burst_valid`` worst hold
-         clock to out    setup           hold            slack at top
-=======  ==============  ==============  ==============  =============
-SS       375.4 ps        -82.7 ps        114.6 ps        10.5 ps
-TT       277.2 ps        -73.3 ps        98.2 ps         7.7 ps
-FF       221.0 ps        -66.7 ps        89.5 ps         2.9 ps
-=======  ==============  ==============  ==============  =============
+=======  ==============  ==============  ==============  =============  =============
+corner   ``sym_valid``   ``burst_valid`` ``burst_valid`` worst setup    worst hold
+         clock to out    setup           hold            slack at top   slack at top
+=======  ==============  ==============  ==============  =============  =============
+SS       371.8 ps        -43.1 ps        75.0 ps         90.5 ps        19.5 ps
+TT       274.1 ps        -46.0 ps        72.8 ps         186.6 ps       15.6 ps
+FF       218.2 ps        -46.1 ps        69.6 ps         224.1 ps       11.6 ps
+=======  ==============  ==============  ==============  =============  =============
+
+The worst setup at the top ends at ``sym_ready`` and the worst hold at
+``scan_in[11]``.
 
 A negative setup means that the data may arrive after the clock edge at the
 block's pin. The figures at SS and FF for paths through an SRAM are
@@ -113,13 +116,14 @@ estimates.
 Clocks
 ------
 
-``core_clk`` enters on the south edge and drives a buffered tree on M4 to M7, with every
-clock gate next to its flops. On the final stage's layout of run final-4,
-sign-off read the mean clock arrival at the port registers as 216.7 ps at
-SS, 166.9 ps at TT and 139.1 ps at FF, with 57.1 ps of skew at SS and 36.7
-ps among the port registers. Balance the top's
-tree to the block's insertion, and leave the block's spread in your skew
-budget.
+``core_clk`` enters on the south edge and drives a buffered tree on M4 to
+M7, with every clock gate next to its flops. In release 1.0, sign-off read
+the mean clock arrival at the port registers as 215.8 ps at SS, 166.2 ps at
+TT and 138.6 ps at FF, with 37.2 ps of skew at SS and 20.0 ps among the port
+registers. Over every flop, clock gate and SRAM clock pin, the arrival at SS
+spreads from 193.7 to 253.7 ps (the project's clock report). Balance the
+top's tree to the block's insertion, and leave the block's spread in your
+skew budget.
 
 ``ring_clk`` is asynchronous to ``core_clk``. The block carries its own
 crossing: a four-phase request and acknowledge with ``taken``, each through a
@@ -156,7 +160,7 @@ Scan
 
 The block has 16 scan chains of scan flops (``SDFH``), stitched by placement.
 Chains 0 to 14 hold the ``core_clk`` flops, 257 or 258 each, and chain 15
-holds the 363 ``ring_clk`` flops (run final-4). ``scan_in[15]`` and ``scan_out[15]`` count
+holds the 363 ``ring_clk`` flops (release 1.0). ``scan_in[15]`` and ``scan_out[15]`` count
 from ``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
 In function ``scan_en`` must be held low, and the block is timed with it at 0.
 Every clock gate takes ``scan_en`` on its test enable, so shift clocks every
@@ -170,16 +174,18 @@ The block's supply pins are its M7 straps (0.544 um wide every 10.8 um),
 M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
-counted in the block's power and drop. Sign-off read a static drop of
-1.12% on ``VDD`` and 1.04% on ``VSS`` with the M7 straps fed at 80 points, and 41.6 mW at TT on the workload run (run final-4, final
-stage). Leave the rest of the 3% budget to the levels above.
+counted in the block's power and drop. In release 1.0, sign-off read a
+static drop of 1.12% on ``VDD`` and 1.04% on ``VSS`` with the M7 straps fed
+at 80 points, and 41.7 mW at TT on the workload run, 23.3 mW of it in the
+SRAMs. Leave the rest of the 3% budget to the levels above.
 
 Hold margin for flat timing
 ---------------------------
 
-Sign-off read the block's worst hold slack as +3.7 ps at SS, +5.5 ps at TT
-and +3.8 ps at FF, on the path from ``scan_in[11]`` to the first flop of
-chain 11 (run final-4, final stage). Flat timing of a top with the block's netlist and SPEF has read hold
+In release 1.0, sign-off read the block's worst hold slack as +18.0 ps at SS,
++13.9 ps at TT and +6.7 ps at FF. At FF the worst path runs from a context
+stage flop to the write data of a context RAM, so it rests on the SRAM's
+typical view. Flat timing of a top with the block's netlist and SPEF has read hold
 inside a block a few picoseconds worse than the block timed alone, so keep
 the block's own hold margin in mind when you time the top flat.
 
@@ -191,3 +197,12 @@ What is estimated
 - The SPEF is one extraction for every corner.
 - The static IR drop is the block's own, with its M7 straps fed at the
   pitch the sign-off configuration gives, and not a top's bumps.
+
+Known layout error
+------------------
+
+Sign-off's DRC judges a draw of 40 of the die's 198 windows. A later draw on
+the release 1.0 layout found one marker of V1.S.2 (corner-to-corner spacing
+of two V1 vias, 23 nm) at (163.36, 57.95) um in block coordinates, at clock
+gate ``u_output.u_gate_skid.u_icg``. Run the kit's deck over the whole block
+in your top, and expect this marker until a later release mends it.

@@ -9,62 +9,118 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design, run final-4](runs/final_4.png)
+![Routed design, release 1.0](runs/release_1_0.png)
 
-The block is not signed off. The project signs it off only when one
-`make signoff` ends in SIGNOFF PASS and every own check passes, and no run of
-the present netlist has done both:
+## Release 1.0
 
-- Run final-4 (`runs/final_4.rst`, built from commit 548a88f, the present
-  RTL and flow but for the ECO script) met every sign-off check on the final
-  stage's layout but one: setup at SS misses by 0.301 ps on one endpoint.
-  The ECO stage that should mend it stops with routing violations on that
-  layout, so `make signoff` stops there, and the recorded sign-off, the own
-  back-end checks and the views of final-4 were not made.
-- Run final-3 (`runs/final_3.rst`) ended in SIGNOFF PASS, but its own
-  gated-flop check failed (79.6% against 85%), and its netlist is replaced.
+Release 1.0 is commit 013ef2b. The block is signed off by the project's
+rule: on a clean clone of that commit, `make signoff THREADS=8` ended in
+SIGNOFF PASS, with the lock compared, and every own check of
+`make backend-check` passed. `signoff run signoff/brx.toml --release` on the
+same layout also ended in SIGNOFF PASS (29 checks passed, `record` among
+them). Sign-off's DRC judges a draw of 40 of the die's 198 windows, and a
+later draw found one DRC marker in the release layout (see the open items),
+so the layout is signed off but not free of DRC errors, and the DRC target
+is missed there. The record is `runs/release_1_0.rst`, and every figure
+below comes from that run unless the table names another. The commits after
+013ef2b add records and documents, and one fix to the target check's damaged
+copy (commit 9d6ecf4), which `make signoff` does not run.
 
-The RTL was frozen at commit 7208117. It changed once since, for the
+The RTL was frozen at commit 7208117 and changed once since, for the
 gated-flop requirement (the configuration crossing and the stall root
-buffer, with the reason in `runs/final_4.rst`). The block is one flat
-level, so the flat timing check across a hierarchy does not apply.
+buffer, with the reason in `runs/final_4.rst`). The block is one flat level,
+so the flat timing check across a hierarchy does not apply.
 
 ## Targets
 
-Figures are from run final-4 where it reached them: sign-off's own figures on
-the final stage's layout (`6_final`, before any ECO), otherwise the flow's
-reports or the own checks.
-
-| target | specification | measured | run |
+| target | specification | measured | from |
 |---|---|---|---|
-| setup, `func` | slack >= 0 at 1.0 GHz | -0.301 ps SS, +185.2 ps TT, +240.3 ps FF; shift +678.4 ps at SS: missed | final-4 final stage, sign-off |
-| hold | slack >= 0 | +3.7 ps SS, +5.5 ps TT, +3.8 ps FF, the same in shift | final-4 final stage, sign-off |
-| placed cells | about 50,000 | 52,733 and 1,979 taps after placement | final-4 |
-| utilization | 53% | 52.48% of the fixed outline as planned, 52.6% after placement repair | final-4, floorplan check |
-| outline | 1.6:1, fixed at freeze | core 170.208 x 106.380 um at (1.08, 1.08), die 172.368 x 108.540 um (18,708.8 um2) | final-4, floorplan check |
-| SLVT share | at most 28% of cells | 3.8% of 52,733 after placement | final-4 |
-| gated flops | at least 85%, stall among the enables | 89.4% of 4,222 flops (`runs/excerpts/final_4_gated_flops.txt`) | final-4 placed database, own check |
-| clock-gated flop share report | a report | `build/flow/reports/gated_flops.txt`, by unit and clock | `make backend-check` |
-| insertion delay | at most 350 ps at SS | 216.7 ps mean arrival at SS (sign-off) | final-4 final stage, sign-off |
-| skew | within 80 ps | 57.1 ps (sign-off); port skew 36.7 ps; clock pin slew 46.5 ps at TT | final-4 final stage, sign-off |
-| routing | no overflow, M1 to M7 | no overflow, 0 router violations | final-4 final stage |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in 40 of 198 windows, 0 opens, 0 shorts | final-4 final stage, sign-off |
-| IR drop | 3% per rail | 1.12% VDD, 1.04% VSS, static | final-4 final stage, sign-off |
-| power | - | 41.6 mW at TT on the workload run, 0.60 mW leakage | final-4 final stage, sign-off |
+| setup, `func` | slack >= 0 at 1.0 GHz | +9.5 ps SS, +168.2 ps TT, +210.7 ps FF | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +674.4 ps SS, +757.9 ps TT, +800.9 ps FF | sign-off |
+| hold, both modes | slack >= 0 | +18.0 ps SS, +13.9 ps TT, +6.7 ps FF | sign-off |
+| placed cells | about 50,000 | 52,733 and 1,979 taps after placement, 57,892 at sign-off | placement report, sign-off |
+| utilization | 53% | 52.48% of the fixed outline as planned, 52.6% after placement repair | floorplan check, placement report |
+| outline | 1.6:1, fixed at freeze | core 170.208 x 106.380 um at (1.08, 1.08), die 172.368 x 108.540 um (18,708.8 um2) | floorplan check, sign-off goal |
+| SLVT share | at most 28% of cells | 5.0% of 57,892 | own target check |
+| gated flops | at least 85%, stall among the enables | 89.4% of 4,222 flops | own target check |
+| clock-gated flop share report | a report | `build/flow/reports/gated_flops.txt`, excerpt in `runs/excerpts/release_1_0_gated_flops.txt` | own target check |
+| insertion delay | at most 350 ps at SS | 253.7 ps at the latest pin; 215.8 ps mean at the port registers | own clock report, sign-off |
+| skew | within 80 ps over flops, gates and SRAM pins | 60.0 ps (193.7 to 253.7 ps); sign-off's register skew 37.2 ps, port skew 20.0 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 49.6 ps `core_clk`, 35.2 ps `ring_clk` | own clock report |
+| routing | no overflow, M1 to M7 | no overflow, 0 router violations, no net above M7 | flow, own target check |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in the 40 of 198 windows that sign-off drew; one V1.S.2 marker in a later draw (see below); LVS clean | sign-off, `--only drc` draws |
+| IR drop | 3% per rail | 1.12% VDD, 1.04% VSS, static | sign-off |
+| power | - | 41.7 mW at TT on the workload run, 0.61 mW leakage | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | sign-off bench, workload run |
 | randomized backpressure | output equal to the unstalled run | equal, bit for bit (`backpressure` and `ringstall` runs) | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | sign-off bench, workload run |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | sign-off bench, workload run |
 | PLL loop latency | at most 12 cycles | 9 | plan, model test |
 | LMS loop latency | at most 10 cycles | 7 | plan, model test |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | final-4, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (the tap 3 survivor is killed by a later case change, not yet through sign-off) | final-4, sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off |
+| scan shift | every chain | 16 chains, 4,222 flops, on the final netlist | own scan shift |
+| four-state reset | no control output unknown | none, on the RTL and on the final netlist | own four-state simulation |
 
-The DRC check draws 40 of the die's 198 windows of 10 um a run, so windows
-outside the draws of a run have not been through the deck.
+`runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
+that the release run recorded.
 
-Every run is recorded in `runs/`. `runs/signoff.csv` still holds the figures
-of final-3's recorded sign-off run, the last one recorded.
+## Closed and open
+
+Closed in this release:
+
+- Setup at SS, which final-4 missed by 0.3 ps: the route stage now repeats
+  its repair on each new global route at a 20 ps margin (`runs/final_5.rst`).
+- The own skew over flops, gates and SRAM pins, 91.1 ps in final-5: the
+  clock tree stage moves clock pins off trunk nets (`runs/final_5.rst`).
+- The gated-flop share, 79.6% in final-3, now 89.4% (`runs/final_4.rst`).
+- scan_en is built and mended in the flow, and the ECO stage found nothing to
+  split or swap.
+- Mutant survivors 4 and 94 are killed by case changes.
+
+Open, each with its best figure and cause:
+
+- DRC is sampled, and the release layout has at least one DRC error. Each
+  sign-off run draws 40 of the die's 198 windows. Twelve more draws on the
+  release layout (`--seed` 2 to 13) brought the windows checked to 141 of
+  198, and seed 5 found one marker of V1.S.2 (corner-to-corner spacing of
+  two V1 vias, 23 nm) at (163.36, 57.95), at the east end of clock gate
+  `u_output.u_gate_skid.u_icg`. Final-3 had one of the same rule at another
+  clock gate's pin, which its ECO mended by moving the gate one site. The
+  router does not know this rule. No fix was tried on the release layout.
+  Seed 13 found the same marker, the other draws passed, and 57 windows
+  were never drawn.
+- The SPEF comes from the flow's one extraction rule set, the same for every
+  corner, and the SRAMs have a typical view only. Paths through an SRAM at
+  SS and FF, in sign-off and in the timing models, rest on that view with a
+  10% derate, so they are estimates.
+- Hold at FF is +6.7 ps at worst, from a context stage flop to the context
+  RAM's write data. A flat timing run at a top may read hold inside a block
+  a few ps worse than the block alone (see `doc/integration.rst`).
+- The bench checks the crossing's internal rules by assertions in the RTL.
+  Which snapshot a write at the third or fourth ring edge after the FFT
+  entry joins is not seen at the ports, the write queue's second entry is
+  never filled, and the edge-4 grant does not occur in a zero-delay
+  simulation.
+- The ring case writes a tap's real part alone for tap 3 only. A write that
+  leaks from the real into the imaginary part of another tap would not be
+  seen, since the bench's other writes set the real part first.
+- The tone is searched on the X polarization only, as the requirements say.
+  A polarization state that turns the preamble's head entirely into Y hides
+  the tone, so acquisition fails there. The channel model keeps at least a
+  quarter of the tone power on X.
+- Mutant survivors that no port can show:
+  - 10 and 14: the saved frequency estimate and integrator are stored for
+    each ONU but never loaded back (a staging gate's enable and a write data
+    bit).
+  - 96: the context load strobe's stall term, since the stall is low from the
+    FFT entry through the load.
+  - 108: the context read strobe, whose extra reads are masked.
+  - 107: the reset value of the peak search's candidate flag, which the
+    first candidate always replaces.
+- The four-state simulation of the netlist builds its cell models from
+  Liberty functions. A multiplexer cell's function would be pessimistic with
+  an unknown select, and the netlist has none today.
 
 ## Repository
 
@@ -101,6 +157,7 @@ Python packages, runs it, takes the flow through placement with its own checks
 | `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, pin order, Liberty timing models at SS, TT and FF (one session each), netlist, SPEF, integration SDC, a note of what is estimated |
 | `make views-check` | reads the LEF and each Liberty model back under a one-instance top and times it against the integration SDC |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record`, then `make backend-check` |
+| `signoff run signoff/brx.toml -D flow=build/flow --release` | the release bars on the built layout, after `make signoff` |
 | `make backend-check` | the own checks of the final layout: clock insertion, skew and slew, scan shift, four-state simulation, targets, and the gated-flop share report |
 | `make backend-check-broken` | each own check on a damaged input, where it must fail |
 
@@ -111,37 +168,3 @@ run that ends in SIGNOFF PASS signs the block off.
 
 `build/` holds every product of the flow and is not committed.
 
-## Open items
-
-- Setup at SS misses by 0.301 ps on one endpoint of the final stage's layout
-  of final-4 (`u_slicer.error_x_i[4]_reg` to
-  `u_lms_update.g_tap[2].product_i[16]_reg`). The route stage's repair left
-  five endpoints failing on global route parasitics, and its setup margin
-  is the cause. The ECO stage stops on that layout: its incremental detailed
-  route meets a pin without access points on an untouched clock gate copy
-  (`u_config.g_tap[5].u_gate_tap.u_icg_copy8`, DRT-1231), and after that
-  cell's wires are dropped, 26 to 29 violations remain, some of them on
-  clock root nets that no attempt touched. Threshold swaps
-  alone are not enough, because an L and an SL cell differ in pin shapes.
-- Hold is +3.7 ps at worst at sign-off on that layout, and the flow's
-  extraction reads a scan input's SI path at -0.6 ps at SS. A flat timing
-  run at the top may read hold inside a block a few ps worse.
-- The hand-off views and `make views-check` have run only on final-3's
-  views; final-4 has none. The SPEF is the flow's extraction with its one
-  rule set, not one per corner, and paths through the SRAMs at SS and FF
-  rest on their typical view.
-- The bench checks the crossing's internal rules by assertions in the RTL.
-  Which snapshot a write at the third or fourth ring edge after the FFT
-  entry joins is not seen at the ports, the write queue's second entry is
-  never filled, and the edge-4 grant does not occur in a zero-delay
-  simulation.
-- The tone is searched on the X polarization only, as the requirements say.
-  A polarization state that turns the preamble's head entirely into Y hides
-  the tone, so acquisition fails there. The channel model keeps at least a
-  quarter of the tone power on X.
-- Mutants that no port can show: the saved frequency estimate and
-  integrator are stored for each ONU but never loaded back (a write data
-  bit and a staging gate's enable); the context load strobe's stall term
-  (the stall is low from the FFT entry through the load); the context read
-  strobe, whose extra reads are masked; and the reset value of the peak
-  search's candidate flag, which the first candidate always replaces.

@@ -205,4 +205,6 @@ Sign-off's DRC judges a draw of 40 of the die's 198 windows. A later draw on
 the release 1.0 layout found one marker of V1.S.2 (corner-to-corner spacing
 of two V1 vias, 23 nm) at (163.36, 57.95) um in block coordinates, at clock
 gate ``u_output.u_gate_skid.u_icg``. Run the kit's deck over the whole block
-in your top, and expect this marker until a later release mends it.
+in your top, and expect this marker until a later release mends it. The ECO
+stage after release 1.0 moves that gate by one site, which cleared the
+marker on a copy of the layout but has not been through a whole sign-off.

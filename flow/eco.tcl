@@ -38,8 +38,12 @@ set buffer_cell BUFx8_ASAP7_75t_L
 # for each new netlist. Run final-3 needed one, for V1.S.2 at (135.11,
 # 54.71), where the clock net's via on the CLK pin of
 # u_lms_update.g_tap[5].u_tap_gate.u_icg stood 18 nm corner to corner from
-# the cell's own V1.
-set drc_moves {}
+# the cell's own V1. Release 1.0 has one of the same rule at the east end of
+# u_output.u_gate_skid.u_icg, found by a DRC draw with another seed; the
+# gate moves one site west, as no site to the east is free.
+set drc_moves {
+  u_output.u_gate_skid.u_icg 1 "V1.S.2 at (163.36, 57.95), release 1.0"
+}
 
 # Timing repair margins on the extracted parasitics, in ps
 set setup_margin_ps 5

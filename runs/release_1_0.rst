@@ -181,6 +181,14 @@ sign-off made, and has at least this one marker outside it.
 Seed 13 drew the same window and found the same marker, and the other
 eleven draws passed. The other 57 windows were never drawn.
 
+After the release, the ECO stage was given the move of this gate by one site
+(``drc_moves`` in ``flow/eco.tcl``, committed after the release) and run on
+a copy of the release's final stage. No site east of the gate was free, so
+it moved one site west. The incremental route ended with 0 violations, and
+on that layout sign-off's ``--only drc`` passed with seeds 5 and 1, and
+``--only lvs,slack`` passed, with setup +9.5 ps at SS and hold +6.7 ps at
+FF. That layout had no whole sign-off and is not release 1.0.
+
 Before and after
 ----------------
 

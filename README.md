@@ -23,8 +23,10 @@ later draw found one DRC marker in the release layout (see the open items),
 so the layout is signed off but not free of DRC errors, and the DRC target
 is missed there. The record is `runs/release_1_0.rst`, and every figure
 below comes from that run unless the table names another. The commits after
-013ef2b add records and documents, and one fix to the target check's damaged
-copy (commit 9d6ecf4), which `make signoff` does not run.
+013ef2b add records and documents, one fix to the target check's damaged
+copy (commit 9d6ecf4), which `make signoff` does not run, and the ECO
+stage's move of one clock gate for the DRC marker below, which has not been
+through a whole sign-off.
 
 The RTL was frozen at commit 7208117 and changed once since, for the
 gated-flop requirement (the configuration crossing and the stall root
@@ -87,9 +89,12 @@ Open, each with its best figure and cause:
   two V1 vias, 23 nm) at (163.36, 57.95), at the east end of clock gate
   `u_output.u_gate_skid.u_icg`. Final-3 had one of the same rule at another
   clock gate's pin, which its ECO mended by moving the gate one site. The
-  router does not know this rule. No fix was tried on the release layout.
-  Seed 13 found the same marker, the other draws passed, and 57 windows
-  were never drawn.
+  router does not know this rule. Seed 13 found the same marker, the other
+  draws passed, and 57 windows were never drawn. The ECO stage now moves
+  that gate one site west. On a copy of the release layout the move routed
+  with 0 violations, and the draws of seeds 5 and 1, LVS and slack passed
+  (setup +9.5 ps, hold +6.7 ps). It waits for a whole sign-off, so `make
+  signoff` on this checkout gives a layout that is not release 1.0's.
 - The SPEF comes from the flow's one extraction rule set, the same for every
   corner, and the SRAMs have a typical view only. Paths through an SRAM at
   SS and FF, in sign-off and in the timing models, rest on that view with a

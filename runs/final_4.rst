@@ -132,7 +132,10 @@ Mutant survivor 94 of this run (the write select of tap 3's two halves held
 at 1) was killed afterwards by raising tap 3's initial values in the ring
 case to 96 and -64: 6 and -4, written first, round to 0 for filtering. A
 copy with the select held at 0 or 1 fails the ``ring`` run; sign-off's
-mutant check has not run on that case yet.
+mutant check has not run on that case yet. (Final-5's sign-off showed that
+this change did not kill mutant 94, whose fault is in the imaginary part's
+write condition. A later ring case change killed it, see ``final_5.rst``
+and ``release_1_0.rst``.)
 
 Gated flops
 -----------

@@ -261,7 +261,36 @@ def backtoback():
     return case
 
 
-RING_LONE_REAL_ADDRESS = brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXY * brx_model.TAPS + 1)
+def tap_address(fir, tap, part, taps=brx_model.TAPS):
+    # part 0 is the real part (TAP_I), part 1 the imaginary part (TAP_Q)
+    return brx_model.ADDRESS_TAP_BASE + 2 * (fir * taps + tap) + part
+
+
+# Lone tap writes of the ring case: (burst, FIR, tap, part, value). Each writes
+# one part of one tap in a group that leaves the other part of that tap alone,
+# and each goes to a burst that loads the initial taps (its context was
+# invalidated in the same group or before), so that the written part and a
+# write that also lands in the other part show at the ports. Every part of
+# every tap has one. The value differs from the part's earlier value and from
+# what the other part holds, so that a leak changes the other part.
+RING_LONE_WRITES = (
+    (1, brx_model.HXX, 0, 0, 48),
+    (1, brx_model.HXY, 0, 1, -40),
+    (1, brx_model.HYX, 1, 0, 56),
+    (2, brx_model.HXX, 1, 1, -48),
+    (2, brx_model.HYX, 0, 0, -72),
+    (3, brx_model.HXY, 1, 0, 80),
+    (3, brx_model.HYY, 0, 1, 64),
+    (4, brx_model.HXX, 0, 1, -56),
+    (4, brx_model.HXY, 1, 1, 40),
+    (5, brx_model.HXY, 0, 0, 64),
+    (5, brx_model.HYY, 1, 0, 960),
+    (7, brx_model.HXX, 1, 0, 960),
+    (7, brx_model.HYX, 0, 1, 48),
+    (7, brx_model.HYY, 1, 1, -40),
+    (10, brx_model.HYX, 1, 1, -64),
+    (10, brx_model.HYY, 0, 0, 72),
+)
 
 
 def ring(taps=brx_model.TAPS):
@@ -299,9 +328,11 @@ def ring(taps=brx_model.TAPS):
     write(operations, 3, brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXX * taps + 1), 1024)
     write(operations, 3, brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXX * taps + 1) + 1, 0)
 
-    # Write tap 1 of hxy's real part alone, so that a write that also lands in
-    # the imaginary part shows in the read-back and the filtering
-    write(operations, 3, RING_LONE_REAL_ADDRESS, 80)
+    # Write each part of each tap alone in one group, so that a write that
+    # also lands in the other part of the tap shows in the read-back and the
+    # filtering. Tap 1 of hxy's real part goes with the change for burst 3.
+    for burst_index, fir, tap, part, value in RING_LONE_WRITES:
+        write(operations, burst_index, tap_address(fir, tap, part, taps), value & 0xFFFF)
 
     # Invalidate everything before burst 7
     write(operations, 7, brx_model.ADDRESS_INVALIDATE, 0x0100)
@@ -361,13 +392,53 @@ def without_operations(case, keep):
     return [symbol.pack() for symbol in variant.engine.symbols]
 
 
-def with_leaked_real_part(case, address):
-    # Run the case again with every write of one tap's real part also written to its imaginary part
+def is_tap_address(address, taps=brx_model.TAPS):
+    return brx_model.ADDRESS_TAP_BASE <= address < brx_model.ADDRESS_TAP_BASE + 8 * taps
+
+
+def other_part(address):
+    # The imaginary part's address for a real part's, and the reverse
+    offset = address - brx_model.ADDRESS_TAP_BASE
+    return address + 1 if offset % 2 == 0 else address - 1
+
+
+def part_name(address, taps=brx_model.TAPS):
+    offset = address - brx_model.ADDRESS_TAP_BASE
+    fir, tap = divmod(offset // 2, taps)
+    return f"{('real', 'imaginary')[offset % 2]} part of tap {tap} of {('hxx', 'hxy', 'hyx', 'hyy')[fir]} ({address:#04x})"
+
+
+def lone_tap_writes(operations, taps=brx_model.TAPS):
+    # Tap writes whose group (the ring operations of one burst) leaves the
+    # other part of the same tap alone
+    written = {(operation.burst, operation.address) for operation in operations}
+    return [operation for operation in operations
+            if is_tap_address(operation.address, taps)
+            and (operation.burst, other_part(operation.address)) not in written]
+
+
+def lone_write_coverage(operations, taps=brx_model.TAPS):
+    # Name every part of every tap that has no lone write
+    covered = {operation.address for operation in lone_tap_writes(operations, taps)}
+    return [f"no lone write of the {part_name(address, taps)}"
+            for address in range(brx_model.ADDRESS_TAP_BASE, brx_model.ADDRESS_TAP_BASE + 8 * taps)
+            if address not in covered]
+
+
+def symbols_changed(variant, symbols):
+    # Count the symbols that differ, and any difference in number
+    return sum(a != b for a, b in zip(variant, symbols)) + abs(len(variant) - len(symbols))
+
+
+def with_leaked_part(case, lone):
+    # Run the case again with one tap write also written to the other part of
+    # the same tap: a real part's write leaks into the imaginary part and an
+    # imaginary part's into the real part
     operations = []
     for operation in case.operations:
         operations.append(operation)
-        if operation.address == address:
-            operations.append(brx_model.RingOperation(operation.burst, address + 1, operation.data))
+        if operation is lone:
+            operations.append(brx_model.RingOperation(operation.burst, other_part(operation.address), operation.data))
     variant = Case(case.name, case.beats, case.truth_by_burst, operations)
     variant.run()
     return [symbol.pack() for symbol in variant.engine.symbols]
@@ -392,8 +463,18 @@ def check(case):
             problems.append("output does not depend on the invalidates")
         if without_operations(case, lambda op: op.burst != 3) == symbols:
             problems.append("output does not depend on the mid-burst configuration change")
-        if with_leaked_real_part(case, RING_LONE_REAL_ADDRESS) == symbols:
-            problems.append("output does not show a real part write that also lands in the imaginary part")
+        problems.extend(lone_write_coverage(case.operations))
+        for lone in lone_tap_writes(case.operations):
+            name = f"burst {lone.burst}'s lone write of the {part_name(lone.address)}"
+            dropped = symbols_changed(without_operations(case, lambda op: op is not lone), symbols)
+            leaked = symbols_changed(with_leaked_part(case, lone), symbols)
+            print(f"  lone write for burst {lone.burst} of {brx_model.wrap(lone.data, 12)} to the "
+                  f"{part_name(lone.address)}: {dropped} symbols change without it, {leaked} if it also "
+                  f"lands in the other part")
+            if not dropped:
+                problems.append(f"output does not show {name}")
+            if not leaked:
+                problems.append(f"output does not show {name} if it also lands in the other part")
     if case.name == "saturate":
         if max(trace.tracking.tap_peak for trace in engine.bursts) != 2047:
             problems.append("no tap accumulator reaches +2047")

@@ -480,6 +480,20 @@ def test_case_checks_reject_a_weak_saturate_case():
     assert "no tap accumulator reaches +2047" in gen_cases.check(case)
 
 
+def test_ring_case_writes_each_tap_part_alone():
+    # The ring case's lone writes cover both parts of every tap, and the check
+    # names a part that loses its lone write, or whose write gets a partner
+    operations = gen_cases.ring().operations
+    lone = gen_cases.lone_tap_writes(operations)
+    assert len(lone) == 8 * brx_model.TAPS
+    assert gen_cases.lone_write_coverage(operations) == []
+    assert gen_cases.other_part(0x26) == 0x27 and gen_cases.other_part(0x27) == 0x26
+    dropped = [operation for operation in operations if operation is not lone[0]]
+    assert gen_cases.lone_write_coverage(dropped) == [f"no lone write of the {gen_cases.part_name(lone[0].address)}"]
+    partnered = operations + [brx_model.RingOperation(lone[1].burst, gen_cases.other_part(lone[1].address), 0)]
+    assert gen_cases.lone_write_coverage(partnered) == [f"no lone write of the {gen_cases.part_name(lone[1].address)}"]
+
+
 def test_cases_are_current(tmp_path):
     assert gen_cases.main(tmp_path) == 0
     for folder in sorted(tmp_path.iterdir()):

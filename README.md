@@ -24,9 +24,15 @@ so the layout is signed off but not free of DRC errors, and the DRC target
 is missed there. The record is `runs/release_1_0.rst`, and every figure
 below comes from that run unless the table names another. The commits after
 013ef2b add records and documents, one fix to the target check's damaged
-copy (commit 9d6ecf4), which `make signoff` does not run, and the ECO
+copy (commit 9d6ecf4), which `make signoff` does not run, the ECO
 stage's move of one clock gate for the DRC marker below, which has not been
-through a whole sign-off.
+through a whole sign-off, and 15 more lone tap writes in the ring case.
+Release 1.0's ring case wrote a tap's real part alone for tap 3 only, so a
+write that leaks from one part of another tap into its other part was not
+seen. The ring case now writes each part of each of the 8 taps alone, 16
+writes (listed in `tests/cases/README.rst`), and the generator fails unless
+the output changes when any one of them also lands in the other part of its
+tap.
 
 The RTL was frozen at commit 7208117 and changed once since, for the
 gated-flop requirement (the configuration crossing and the stall root
@@ -107,9 +113,6 @@ Open, each with its best figure and cause:
   entry joins is not seen at the ports, the write queue's second entry is
   never filled, and the edge-4 grant does not occur in a zero-delay
   simulation.
-- The ring case writes a tap's real part alone for tap 3 only. A write that
-  leaks from the real into the imaginary part of another tap would not be
-  seen, since the bench's other writes set the real part first.
 - The tone is searched on the X polarization only, as the requirements say.
   A polarization state that turns the preamble's head entirely into Y hides
   the tone, so acquisition fails there. The channel model keeps at least a

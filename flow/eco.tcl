@@ -33,18 +33,6 @@ set most_loads 16
 set most_span 30.0
 set buffer_cell BUFx8_ASAP7_75t_L
 
-# Cells to move by a number of sites, and why (see below). A move names a
-# marker that sign-off's DRC found on this layout, so the list starts empty
-# for each new netlist. Run final-3 needed one, for V1.S.2 at (135.11,
-# 54.71), where the clock net's via on the CLK pin of
-# u_lms_update.g_tap[5].u_tap_gate.u_icg stood 18 nm corner to corner from
-# the cell's own V1. Release 1.0 has one of the same rule at the east end of
-# u_output.u_gate_skid.u_icg, found by a DRC draw with another seed; the
-# gate moves one site west, as no site to the east is free.
-set drc_moves {
-  u_output.u_gate_skid.u_icg 1 "V1.S.2 at (163.36, 57.95), release 1.0"
-}
-
 # Timing repair margins on the extracted parasitics, in ps
 set setup_margin_ps 5
 set hold_margin_ps 5
@@ -275,49 +263,6 @@ foreach net [$block getNets] {
 }
 set touched [lsort -unique $touched]
 puts "eco: timing repair added, resized or removed $changed cells; [llength $touched] nets to route again"
-
-# Cells whose pins the router reached with a via that breaks a rule the
-# router does not know, as sign-off's DRC found them, each with its reason.
-# A move by one site puts the pin on another offset to the M1 tracks, so
-# that the router finds other access points there.
-foreach {name sites reason} $drc_moves {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name to move"
-  }
-  lassign [$inst getLocation] x y
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set box [$inst getBBox]
-  set moved 0
-  foreach step [list $sites [expr {-$sites}]] {
-    set x0 [expr {[$box xMin] + $step * $site_width}]
-    set x1 [expr {[$box xMax] + $step * $site_width}]
-    set free 1
-    foreach other [$block getInsts] {
-      if {$other eq $inst} continue
-      set obox [$other getBBox]
-      if {[$obox xMin] < $x1 && [$obox xMax] > $x0 && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      $inst setLocation [expr {$x + $step * $site_width}] $y
-      set moved $step
-      break
-    }
-  }
-  if {!$moved} {
-    error "eco: no free site beside $name"
-  }
-  foreach term [$inst getITerms] {
-    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
-      lappend touched [[$term getNet] getName]
-    }
-  }
-  puts "eco: $name moved by $moved sites: $reason"
-}
-set touched [lsort -unique $touched]
 
 # Route again only where nets changed
 if {![llength $touched]} {

@@ -2,8 +2,35 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# Give the router the kit's V1 corner rule in a run-time copy of the
+# technology file. The deck wants 23 nm between the corners of two V1 cuts
+# (V1.S.2), but the file gives only 18 nm of spacing, so pin access in
+# final-3 and release 1.0 put a cut onto the M1 stub of a clock gate's CLK
+# pin 18 to 21 nm from the cell's own V1. The table keeps 18 nm between
+# cuts that overlap in x or y, and asks 23 nm between corners.
+set handle [open $tech_lef]
+set tech_text [read $handle]
+close $handle
+set v1_end " WIDTH 0.018 ;\nEND V1\n"
+set v1_at [string first $v1_end $tech_text]
+if {$v1_at < 0 || $v1_at != [string last $v1_end $tech_text]} {
+  error "floorplan: no single end of LAYER V1 in $tech_lef"
+}
+set v1_rules [join {
+  " WIDTH 0.018 ;"
+  " PROPERTY LEF58_CUTCLASS \"CUTCLASS VA WIDTH 0.018 ;\" ;"
+  " PROPERTY LEF58_SPACINGTABLE \"SPACINGTABLE DEFAULT 0.018 PRL 0.0 CUTCLASS VA VA 0.023 0.018 ;\" ;"
+  "END V1"
+  ""
+} \n]
+set tech_text [string replace $tech_text $v1_at [expr {$v1_at + [string length $v1_end] - 1}] $v1_rules]
+set router_tech_lef $flow_dir/asap7_tech_router.lef
+set handle [open $router_tech_lef w]
+puts -nonewline $handle $tech_text
+close $handle
+
 # Read the libraries and the netlist
-read_lef $tech_lef
+read_lef $router_tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }

@@ -52,6 +52,7 @@ clean:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include eco/eco.mk
 
 # Rebuild to GDS, run the whole sign-off and record it, then the project's own checks
 .PHONY: signoff

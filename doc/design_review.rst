@@ -4,9 +4,11 @@ Design review
 The plan of the engine was reviewed against the requirements before any design
 work, by working concrete cases through it. A second round on the plan and the
 requirements added cases P1 to P5, and a third round on the crossing that
-holds the configuration twice added C1 to C9. Each row gives the failing case as it stood
-in the plan, its severity, the fix that the specification now carries, and the
-test or run that shows it. Bench runs are named by their ``+test`` argument.
+holds the configuration twice added C1 to C9, and a fourth round on the warm
+start proposed for release 1.1 added W1 to W7. Each row gives the failing case
+as it stood in the plan, its severity, the fix that the specification now
+carries, and the test or run that shows it. Bench runs are named by their
+``+test`` argument.
 
 First round
 -----------
@@ -288,5 +290,109 @@ These were found while the model and the bench were written. They stay open.
      - The saved frequency estimate and integrator are never loaded back
        (P3), so no port shows them and a fault in their storage is unseen.
      - low
-     - None. They are kept as the record of the ONU.
-     - Not covered; its clock gate mutant survives
+     - None. They are kept as the record of the ONU. The warm start would
+       have loaded them back, but it is held back (W1).
+     - Not covered. Mutants 10 and 14 (a staging gate's enable and a write
+       data bit) survive, and stay unobservable in release 1.0.1, whose RTL
+       is unchanged.
+
+Warm start review
+-----------------
+
+The warm start (plan, section "Warm start from the saved frequency") was
+reviewed against the requirements and the plan by working each case below
+through the bit-exact model with the warm start on. It is held back because of
+W1, so the engine, its cases and its tests are unchanged, and the fix column
+gives what a new design of the change would need. Runs other than ``make
+eco-warm-model`` are the review's own model runs on the patched model, named
+after what they replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The 16 returning ONUs of the lock run lock after 230 symbols on
+       average cold and 240 warm. Started at the exact carrier frequency they
+       lock after 236, and with the start phase also taken from the burst's
+       first 40 symbols they lock after 0. The lock time is the pull-in of
+       the random carrier phase of each new burst, and the equalizer does
+       not wait for the loop either (the slicer agrees with the training
+       sequence from symbol 149 on average cold, 152 warm). The change
+       cannot deliver its purpose.
+     - high
+     - Leave the warm start out of release 1.1. A shorter pull-in needs a
+       start phase taken from the burst itself, which the saved word cannot
+       give.
+     - ``make eco-warm-model`` lock figures, with the patched model test
+       ``test_warm_start_locks_sooner`` as its expected failure. The exact
+       frequency and phase figures come from the lock, phase and equalizer
+       runs, with no test, since the change is not built.
+   * - W2
+     - The lock time counts symbols until the held frequency stays within
+       8 units of its final value, and 15 of 16 cold starts already begin
+       inside that band. A warm start whose integrator is held for its first
+       64 training symbols reads 24 symbols instead of 240, with no lower
+       equalizer error. The figure also has a standard error of 14.1 symbols.
+     - medium
+     - Measure the phase error and the equalizer error over the preamble, on
+       enough ONUs that the standard error is well below the claimed gain.
+     - Lock and equalizer runs. No test, since the change is not built.
+   * - W3
+     - The window is the sum of three largest values and accepts a move of
+       up to about 77 units. An ONU that moved 72 units, with an accurate
+       tone estimate, starts warm in 12 of 12 draws, 72.0 units off against
+       2.9 cold, and locks after 460 symbols against 142.
+     - medium
+     - Derive the window from the drift and the saved frequency error only
+       (16 with margin), so that large tone estimate errors start cold.
+     - Moved run. No test, since the change is not built.
+   * - W4
+     - Burst 0 of the ``saturate`` case never locks and saves 1,974 for a
+       carrier at 2,048, with the integrator at -4,716 and not saturated. A
+       good return of that ONU has ``d = -74`` and starts warm 74 units off.
+     - medium
+     - Keep a lock flag in a spare bit of the ``u_context_ram1`` word (bits
+       116 and up are zero at N = 2), set at the save only when the held
+       frequency stayed in the lock band, and require it for a warm start.
+     - Saturate and failed save runs. No test, since the change is not
+       built.
+   * - W5
+     - With a payload ki of 4 and kp of 1, a setting without payload
+       decision errors, the saved frequency error is 25.1 units rms and 76.4
+       at most, against 2.3 in the window. 10 of 12 returns then start
+       farther from the carrier than their own tone estimate.
+     - medium
+     - Derive the saved frequency term at the payload gains that a warm
+       start must accept, and state that range. The lock flag of W4 also
+       covers it.
+     - Gains and gains return runs. No test, since the change is not built.
+   * - W6
+     - Every release case has bursts that start warm, so 39 to 299 symbols
+       of each differ from its expected output. The twelve sign-off bench
+       runs use only these cases, and the change has no setting that gives
+       release output for a returning ONU.
+     - medium
+     - Generate ECO expected files for the six release cases with the warm
+       start on, recheck their sensitivity checks, and add the four
+       ``warm_`` cases to the bench runs. An enable bit would also let you
+       turn the warm start off in the field.
+     - ``make eco-warm-model``, whose case generator prints the bursts that
+       start warm and the symbols that change in each release case, and the
+       patched model test ``test_release_cases_with_the_warm_start_on``
+   * - W7
+     - An invalidate of context 30 written while a burst of context 31 is
+       dropped in collect, then a ring reset, leaves context 30 valid. Its
+       next burst loads the invalidated word and starts warm at ``d = +4``,
+       where the plan and the interface specification say that it starts
+       cold. Release 1.0 already loses such an invalidate for the taps and
+       phase.
+     - low
+     - State that a ring reset discards every invalidate that no snapshot has
+       taken, so that you must repeat them after a ring reset.
+     - Ring reset run. No test, since the change is not built.

@@ -363,6 +363,286 @@ The save writes the taps, ``wrap(F0 + (I >>> 6), 16)``, ``I`` and ``P`` after
 the last update of the burst, and sets the context's valid bit. Only a burst
 that reached the payload and ended there is saved.
 
+A change that would start the carrier loop of a returning ONU at its saved
+frequency is specified in "Warm start from the saved frequency" below, and the
+engine does not contain it.
+
+Warm start from the saved frequency
+-----------------------------------
+
+This section specifies a change that was proposed for release 1.1 and then
+held back by the design review (section "Warm start review", finding W1). The
+lock time of a returning ONU is set by the pull-in of the carrier phase of each
+new burst, so starting the loop at the exact frequency does not shorten it. The
+engine does not contain the change. Its model, cases and tests are kept as a
+patch in ``eco/warm_start``, and ``make eco-warm-model`` applies the patch to a
+copy of the sources and gives the window and lock figures below.
+
+The change starts the carrier loop of a returning ONU at the frequency that
+its last saved burst ended at. At the load phase the engine compares the saved
+frequency estimate of a valid context with the new tone estimate ``F0``. If the
+two lie within ``WARM_WINDOW`` of each other on the 16-bit circle, the burst
+starts warm: the integrator is loaded so that the NCO runs at the saved
+frequency, with the fraction that the saved integrator held. Every other burst
+starts cold, exactly as release 1.0 starts it from the same context word, so a
+run in which no burst starts warm gives release 1.0's output bit for bit. The
+window is a fixed constant of the RTL, and the change adds no port and no
+register.
+
+=================  =======  ====================================================
+name               value    meaning
+=================  =======  ====================================================
+``WARM_WINDOW``    80       largest distance ``|d|`` of a warm start, in
+                            2\ :sup:`-16` cycle per sample (0.31 FFT bins, or
+                            0.0024 of the symbol rate)
+=================  =======  ====================================================
+
+Decision
+~~~~~~~~
+
+Let ``Fs`` be the frequency estimate field and ``Is`` the integrator field of
+the stored word. The distance is
+
+``d = wrap(Fs - F0, 16)``
+
+which is the signed difference on the circle of 16-bit frequencies, from -32,768
+to 32,767. The burst starts warm if the context is valid and
+``-WARM_WINDOW <= d <= WARM_WINDOW``. The difference is never taken on 17 bits,
+so a saved frequency of 32,742 and a tone estimate of -32,752 give ``d = -42``
+and a warm start.
+
+The valid bit is the one that the burst's own snapshot left (see below). ``F0``
+is formed at load slot 13 and the word is staged at slot 1, and neither changes
+before the load at slot 15, so the RTL can register the decision at slot 14.
+
+Load
+~~~~
+
+=====================  ==========================  ===============================
+quantity               cold start (release 1.0)    warm start
+=====================  ==========================  ===============================
+taps                   stored if valid, else the   stored
+                       initial taps
+``P(0)``               stored if valid, else 0     stored
+``F0``, the NCO base   tone estimate               tone estimate
+``I``                  0                           ``I0 = (d << 6) + (Is & 63)``
+``c(m)``, ``m < 0``    0                           ``d``
+``f(j)``, ``j < 9``    ``F0``                      ``wrap(F0 + d, 16) = Fs``
+LFSRs                  reseeded                    reseeded
+=====================  ==========================  ===============================
+
+``I0`` keeps the low 6 bits of ``Is``, the bits that ``I >>> 6`` drops, and
+replaces the rest by ``d``, so ``I0 >>> 6 = d`` exactly. Because ``|d|`` is at
+most 80, ``I0`` lies within -5,120 and 5,183 and never reaches the 20-bit limits.
+In RTL terms ``I0`` is ``{d[13:0], Is[5:0]}`` and no saturation is needed.
+``c(m) = d`` for ``m < 0`` is ``sat((0 << kp) + (I0 >>> 6), 16)``, the value that
+the loop filter itself would form from ``I0``.
+
+At the context load the RTL therefore loads the correction register with ``d``
+and the integrator with ``I0``, and loads the frequency register and the later
+table phase from ``Fs`` in place of ``F0``. The base register still takes
+``F0``, so ``f(j) = wrap(F0 + c(j - PLL_LATENCY), 16)`` holds as before. The
+loop filter runs exactly as in "Loop filter", with ``I`` starting at ``I0``, and
+its first correction reaches ``f(9)``.
+
+The save is unchanged. It writes the taps, ``wrap(F0 + (I >>> 6), 16)``, ``I``
+and ``P(J + 2)``, where ``F0`` is the tone estimate of this burst, also after a
+warm start.
+
+The stored phase and taps keep their present use. The carrier phase of a new
+burst is unrelated to the saved phase, so the loop acquires the phase in either
+case, and loading the phase as release 1.0 does keeps the cold path unchanged.
+The stored integrator above its fraction is not used.
+
+Special cases
+~~~~~~~~~~~~~
+
+=========================================  =====================================================
+case                                       outcome
+=========================================  =====================================================
+context never saved, invalidated over      cold. The load sees the initial word with the valid
+the ring, or after a core reset            bit clear. A core reset leaves every context invalid,
+                                           so the first burst after it always starts cold.
+ring reset                                 no effect on the valid bits, and the pending
+                                           invalidates are discarded, so the next burst of a
+                                           saved context can start warm
+invalidate while the burst loads its       the load sees the valid bit after this burst's own
+context                                    snapshot. Invalidates reach the valid bits only at a
+                                           snapshot, in FFT stages 0 to 6, never between a
+                                           snapshot and the load. An invalidate taken after the
+                                           grant goes with the next snapshot, so this burst can
+                                           start warm and the next burst of the context starts
+                                           cold. One whose byte 3 is taken around the grant
+                                           goes with this snapshot or the next, as the
+                                           interface specification gives.
+word from a burst that failed or ended     cannot exist. Only a burst that reached the payload
+early                                      saves, after the whole preamble. A burst dropped in
+                                           collect, ended in the preamble or cut by a core reset
+                                           saves nothing, and the context keeps the older word,
+                                           which the next burst can use.
+word from a burst whose loop did not       judged like any other word. A saturated integrator
+lock                                       puts ``Fs`` about 8,192 from that burst's ``F0``,
+                                           far outside the window.
+``d = -32,768``                            cold, as ``|d| > WARM_WINDOW``
+frequencies on both sides of +-32,768      judged on the circle as above. Tone estimates there
+                                           need a search window of 128 bins and a carrier near
+                                           one symbol rate.
+edge of the 1/8 offset range               nothing special. A warm start can begin the NCO up to
+                                           ``WARM_WINDOW`` beyond 4,096, far inside its range.
+gains changed between bursts               no effect, as the scale of ``I`` does not depend on
+                                           ``kp`` or ``ki``
+warm start in a burst that ends in the     no save, as in release 1.0
+preamble
+=========================================  =====================================================
+
+Three rows of this table are wrong, as the design review found. A loop that
+wanders without saturating can save a word inside the window (W4). Burst 0 of
+the ``saturate`` case saves 1,974 for a carrier at 2,048, and a good return of
+that ONU starts warm 74 units off. The gains do not change the scale of ``I``,
+but they change the error of the saved frequency (W5), which is 25.1 units rms
+and 76.4 at most with a payload ki of 4 and kp of 1, against 2.3 in the window.
+A ring reset also discards every invalidate that no snapshot has taken (W7),
+so an invalidated context can start warm, which the invalidate row rules out.
+
+Window
+~~~~~~
+
+The window must accept a returning ONU that has not moved by more than it
+should follow, whatever the error of the new tone estimate. A warm start
+compares two estimates of the carrier, so the window is the sum of the error
+of each and the drift between bursts. The figures below come from
+``model/warm_start.py window`` in the run of ``make eco-warm-model``, at
+16 dB (the SNR of the model's lock test) and offsets drawn over the 1/8
+range.
+
+==========================================  =========  ===========================
+term                                        units      source
+==========================================  =========  ===========================
+tone estimate error, largest of 12,000      66.8       rms 6.2, 99.9% below 50.8
+draws
+saved frequency error, largest of 200       2.3        rms 0.7
+bursts
+drift that the block follows                8          the lock band below
+sum                                         77.1
+``WARM_WINDOW``                             80         the sum, rounded up
+==========================================  =========  ===========================
+
+The tone estimate error has two parts. For a clean tone ``x`` bins from the peak
+bin, ``Mn / (Mk + Mn)`` is close to ``|x|``, and the floor of the quotient pulls
+the estimate up to 4 units toward the peak. A sweep of 2,001 offsets without
+noise gives 24.3 units at worst, where 6-bit quantization decides which
+neighbour is larger near a bin centre. The tail comes from noise making the wrong
+neighbour the larger one. The estimate then lands on the other side of the bin
+centre, about ``2 x 256 |x|`` units off, so the largest errors come from tones
+as far from a bin centre as noise can still swap the neighbours.
+
+The block follows a drift of up to 8 units between two bursts of an ONU. A
+saved frequency that has moved by less than that is still inside the lock band,
+while one that has moved further is on average a worse start than a fresh tone
+estimate, with its rms error of 6.2 units. A return beyond the window starts
+cold, as in release 1.0, so a window that is too narrow only loses warm starts.
+
+Note that the design review found a window this wide to be harmful (W3). It
+accepts an ONU that has moved by up to about 77 units, and at a move of 72
+units with an accurate tone estimate every return starts warm and locks after
+460 symbols on average against 142 cold.
+
+The farthest that a warm start can begin from the carrier is
+``WARM_WINDOW`` plus the largest tone estimate error, 147 units. The patched
+model test ``test_farthest_warm_start_locks_within_the_preamble`` starts the
+loop there on four bursts. They lock after 561 to 751 symbols, with the final
+frequency within 1 unit of the carrier and no payload error.
+
+Lock time
+~~~~~~~~~
+
+The lock time of a burst is the number of training symbols, counted from
+symbol 128, before the held frequency ``wrap(F0 + (I >>> 6), 16)`` after each
+training symbol enters the band of 8 units around its value after symbol 2,047
+and stays there. The testbench can compute it from ``u_carrier_pll.integrator``
+and ``u_nco.base_frequency`` after each active S7 update.
+
+``model/warm_start.py lock``, also part of ``make eco-warm-model``, draws 16
+ONUs at 16 dB with offsets over the 1/8 range and the default gains. Each
+sends a burst and returns after a drift of up to 8 units, and the return runs
+cold and warm.
+
+========================================  ==========  ==========
+returning ONUs                            cold        warm
+========================================  ==========  ==========
+16 drawn, all start warm, mean            230         240
+6 drawn with a tone estimate 32 or more   297         292
+units off, mean
+========================================  ==========  ==========
+
+The run prints ``FIGURE warm_start_lock_symbols: before 230, after 240``. The
+mean change is +10.0 symbols with a standard error of 14.1, so the warm start
+does not shorten the lock measurably. The lock time is set by the phase pull-in
+at the start of each burst, since the phase of a new burst is random. Pulling it
+in moves the held frequency away from its final value by 21.2 units on average
+in the run (largest excursion), warm or cold, while the warm start removes only
+the tone estimate error of 6.2 units rms. The held frequency then settles over a
+few hundred symbols in either case. The patched model test
+``test_warm_start_locks_sooner`` holds this as an expected failure.
+
+These figures are not a gain, and the design review showed that no frequency
+preset can give one (W1). Started at the exact carrier frequency, the same 16
+returns lock after 236 symbols on average. The measurement cannot show a real
+gain either (W2), because 15 of the 16 cold starts already begin inside its
+band of 8 units, and holding the integrator for the first 64 training symbols
+makes it read 24 symbols with no lower equalizer error.
+
+ECO size
+~~~~~~~~
+
+The change was planned as an ECO made by hand on the routed database. It adds
+the distance, the window compare and one flop to the load logic, and widens the
+integrator, correction and NCO frequency loads. The context word, the valid bit and ``F0``
+are already held in registers. The count below is by function, in ASAP7 cells
+of the sizes that the netlist already uses.
+
+========================================================  ==========  ========
+function                                                  added       removed
+========================================================  ==========  ========
+``d``, 16-bit ripple subtract (XNOR, XOR and MAJ a bit)   48 to 64    0
+window compare, 9-bit sign test and two 7-bit bounds,     20 to 25    0
+AND with the valid bit
+decision flop, registered at load slot 14                 1           0
+integrator and correction load, 36 bits: each load-clear  37          36
+term becomes an AO22, and one AND of load and decision
+NCO start frequency, 16 AO22 and an inverter into the     17          0
+frequency register and the later table phase
+select and hold buffers                                   4 to 10     0
+total                                                     127 to 154  36
+========================================================  ==========  ========
+
+As a check, the carrier loop and NCO units with and without the change, and the
+new logic alone, were synthesized with the flow's synthesis steps and ABC
+mapping, outside the flow and not kept. The new logic with a Kogge-Stone
+subtract gave 150 cells, the carrier loop unit grew by 54 and the NCO did not
+change, about 204 cells in all, which sets the upper end.
+
+The proposal estimated the bounds below for the ECO, with margin over these
+counts. They are not sign-off goals, since the change is not built.
+
+=======================  ============  =============================================
+quantity                 bound         reason
+=======================  ============  =============================================
+cells added              250           0.5% of 52,733 placed cells
+cells removed            50            the 36 load-clear terms and a few buffers
+cells moved              100           none planned, legalization around the new
+                                       cells
+nets rerouted            400           up to 210 new nets, 40 nets that gain loads
+                                       (``Fs``, ``Is[5:0]``, ``F0``, valid), 36
+                                       changed gate inputs and 2 scan nets
+flops added              1             the decision flop, stitched into a scan chain
+=======================  ============  =============================================
+
+The new flop would not be gated, and the gated share would stay at 89.4%, of
+4,223 flops. The decision has a whole cycle from the staged word and ``F0``,
+and ``d[13:0]`` reaches the integrator through a 14-bit ripple and one AO22, so
+no timing exception would be needed. Timing of these paths was not run.
+
 Configuration
 -------------
 

@@ -303,9 +303,17 @@ The warm start (plan, section "Warm start from the saved frequency") was
 reviewed against the requirements and the plan by working each case below
 through the bit-exact model with the warm start on. It is held back because of
 W1, so the engine, its cases and its tests are unchanged, and the fix column
-gives what a new design of the change would need. Runs other than ``make
-eco-warm-model`` are the review's own model runs on the patched model, named
-after what they replay.
+gives what a new design of the change would need.
+
+Every figure comes from a run of the patched model. ``make eco-warm-model``
+gives the window and lock figures of the proposal itself. ``make
+eco-warm-review`` builds the same patched copy and then runs the review's own
+runs in it, one subcommand of ``eco/warm_start/review.py`` each, with the log
+of each in ``build/eco/warm_start/logs/review_<run>.log``. A run is named
+below by its subcommand (for example ``moved``), and each prints its key
+figures as ``FIGURE review_`` lines. The ``edge`` run (returns at the edge of
+the offset range) and the ``chain`` run (six bursts of one ONU in a row) found
+nothing and back no row.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +337,11 @@ after what they replay.
      - Leave the warm start out of release 1.1. A shorter pull-in needs a
        start phase taken from the burst itself, which the saved word cannot
        give.
-     - ``make eco-warm-model`` lock figures, with the patched model test
-       ``test_warm_start_locks_sooner`` as its expected failure. The exact
-       frequency and phase figures come from the lock, phase and equalizer
-       runs, with no test, since the change is not built.
+     - ``make eco-warm-review`` runs ``lock`` (230, 240, 236 and the
+       slicer figures) and ``phase`` (0), and ``equalizer`` for the
+       equalizer error. The lock figures of ``make eco-warm-model`` repeat
+       230 and 240, with the patched model test
+       ``test_warm_start_locks_sooner`` as its expected failure.
    * - W2
      - The lock time counts symbols until the held frequency stays within
        8 units of its final value, and 15 of 16 cold starts already begin
@@ -342,7 +351,9 @@ after what they replay.
      - medium
      - Measure the phase error and the equalizer error over the preamble, on
        enough ONUs that the standard error is well below the claimed gain.
-     - Lock and equalizer runs. No test, since the change is not built.
+     - ``make eco-warm-review`` runs ``lock`` (15 of 16, and the standard
+       error) and ``equalizer`` (24 against 240, and the equalizer error).
+       No test, since the change is not built.
    * - W3
      - The window is the sum of three largest values and accepts a move of
        up to about 77 units. An ONU that moved 72 units, with an accurate
@@ -351,16 +362,19 @@ after what they replay.
      - medium
      - Derive the window from the drift and the saved frequency error only
        (16 with margin), so that large tone estimate errors start cold.
-     - Moved run. No test, since the change is not built.
+     - ``make eco-warm-review`` run ``moved``. No test, since the change
+       is not built.
    * - W4
      - Burst 0 of the ``saturate`` case never locks and saves 1,974 for a
        carrier at 2,048, with the integrator at -4,716 and not saturated. A
-       good return of that ONU has ``d = -74`` and starts warm 74 units off.
+       good return of that ONU has ``d = -74`` in 3 of 4 draws (-78 in the
+       other) and starts warm 74 units off in all 4.
      - medium
      - Keep a lock flag in a spare bit of the ``u_context_ram1`` word (bits
        116 and up are zero at N = 2), set at the save only when the held
        frequency stayed in the lock band, and require it for a warm start.
-     - Saturate and failed save runs. No test, since the change is not
+     - ``make eco-warm-review`` runs ``saturate`` (burst 0) and
+       ``failed-save`` (the good return). No test, since the change is not
        built.
    * - W5
      - With a payload ki of 4 and kp of 1, a setting without payload
@@ -371,7 +385,10 @@ after what they replay.
      - Derive the saved frequency term at the payload gains that a warm
        start must accept, and state that range. The lock flag of W4 also
        covers it.
-     - Gains and gains return runs. No test, since the change is not built.
+     - ``make eco-warm-review`` runs ``gains`` (25.1 and 76.4) and
+       ``gains-return`` (10 of 12). The 2.3 units are the saved frequency
+       error of the window figures of ``make eco-warm-model``. No test,
+       since the change is not built.
    * - W6
      - Every release case has bursts that start warm, so 39 to 299 symbols
        of each differ from its expected output. The twelve sign-off bench
@@ -382,9 +399,11 @@ after what they replay.
        start on, recheck their sensitivity checks, and add the four
        ``warm_`` cases to the bench runs. An enable bit would also let you
        turn the warm start off in the field.
-     - ``make eco-warm-model``, whose case generator prints the bursts that
-       start warm and the symbols that change in each release case, and the
-       patched model test ``test_release_cases_with_the_warm_start_on``
+     - ``make eco-warm-review`` run ``release-cases``, which prints the
+       bursts that start warm and the symbols that differ in each release
+       case. The case generator in ``make eco-warm-model`` prints the same
+       counts, and the patched model test
+       ``test_release_cases_with_the_warm_start_on`` checks the warm bursts.
    * - W7
      - An invalidate of context 30 written while a burst of context 31 is
        dropped in collect, then a ring reset, leaves context 30 valid. Its
@@ -395,4 +414,6 @@ after what they replay.
      - low
      - State that a ring reset discards every invalidate that no snapshot has
        taken, so that you must repeat them after a ring reset.
-     - Ring reset run. No test, since the change is not built.
+     - ``make eco-warm-review`` run ``ring-reset``, which replays the
+       sequence with and without the ring reset. No test, since the change
+       is not built.

@@ -51,3 +51,32 @@ eco-warm-model: $(ECO_WARM_PATCH)
 	@grep -E '^(tone estimate|saved frequency) .*: (largest|rms)' $(ECO_WARM_DIR)/logs/window.log
 	@grep '^FIGURE warm_start_lock_symbols' $(ECO_WARM_DIR)/logs/lock.log
 	@grep -E '^tone estimate [0-9]+ or more' $(ECO_WARM_DIR)/logs/lock.log
+
+ECO_WARM_REVIEW_RUNS ?= lock phase equalizer moved saturate failed-save gains gains-return \
+  release-cases ring-reset edge chain
+
+.PHONY: eco-warm-review
+
+# Warm start review runs on the patched copy
+eco-warm-review: eco-warm-model
+	@test -n "$(strip $(ECO_WARM_REVIEW_RUNS))" || { echo "eco-warm-review: no run named"; exit 1; }
+	@echo "eco-warm-review: copying review.py to $(ECO_WARM_DIR)/src/model"
+	@cp eco/warm_start/review.py $(ECO_WARM_DIR)/src/model/review.py
+
+# Run every review run, even after one fails, and keep its log. A run counts
+# as failed when it exits non-zero or prints no FIGURE line of its own.
+	@failed=""; for run in $(ECO_WARM_REVIEW_RUNS); do \
+	  log=$(ECO_WARM_DIR)/logs/review_$$run.log; \
+	  echo "eco-warm-review: $$run, log in $$log"; \
+	  start=$$SECONDS; \
+	  (cd $(ECO_WARM_DIR)/src && $(PYTHON) model/review.py $$run) 2>&1 | tee $$log; \
+	  status=$${PIPESTATUS[0]}; \
+	  echo "eco-warm-review: $$run ended with status $$status after $$((SECONDS - start)) s"; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$run"; \
+	  elif ! grep -q -E "^FIGURE review_$${run//-/_}(_[a-z0-9_]+)?: " $$log; then \
+	    echo "eco-warm-review: $$run printed no FIGURE line"; failed="$$failed $$run"; fi; \
+	done; \
+	echo "eco-warm-review: figures"; \
+	for run in $(ECO_WARM_REVIEW_RUNS); do grep -h '^FIGURE review_' $(ECO_WARM_DIR)/logs/review_$$run.log; done; \
+	if [ -n "$$failed" ]; then echo "eco-warm-review: failed:$$failed"; exit 1; fi; \
+	echo "eco-warm-review: every run passed"

@@ -82,6 +82,26 @@ more units off, mean
 
 The lock run prints ``FIGURE warm_start_lock_symbols: before 230, after 240``.
 
+The runs behind the design review, section "Warm start review", are repeated
+with::
+
+    make eco-warm-review
+
+The target first runs every step of ``make eco-warm-model``, then copies
+``review.py`` from this folder into the copy's ``model`` folder and runs each
+of its subcommands there (``lock``, ``phase``, ``equalizer``, ``moved``,
+``saturate``, ``failed-save``, ``gains``, ``gains-return``, ``release-cases``,
+``ring-reset``, ``edge`` and ``chain``). Each run keeps the seeds and draws of
+the review, prints its key figures as ``FIGURE review_`` lines, and logs to
+``build/eco/warm_start/logs/review_<run>.log``. A run fails when it exits with
+an error or prints no ``FIGURE`` line of its own. When a run fails, the
+target still runs the rest and lists every ``FIGURE`` line before it fails.
+Set ``ECO_WARM_REVIEW_RUNS`` to run only some of them, for example
+``make eco-warm-review ECO_WARM_REVIEW_RUNS=moved``. Note that ``review.py``
+is not part of the patch and stops at once on a model without the warm start.
+The target takes about 9 minutes on one core, of which the review runs take
+1.5 minutes.
+
 Taking it up again
 ------------------
 

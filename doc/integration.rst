@@ -12,21 +12,21 @@ them back under a one-instance top.
 Views
 -----
 
-=========================  ====================================================
-file                       contents
-=========================  ====================================================
-``brx_engine.gds``         layout, cells and SRAMs merged
-``brx_engine.lef``         abstract, with pins and blockages up to M7
-``brx_engine_pins.txt``    pin order by edge, with layer and centre
-``brx_engine_slow.lib``    timing model at SS
-``brx_engine_typical.lib`` timing model at TT
-``brx_engine_fast.lib``    timing model at FF
-``brx_engine.v``           netlist of the signed-off layout
-``brx_engine.spef``        parasitics of the signed-off layout
-``brx_engine.sdc``         integration SDC, with the port budgets as numbers
-``brx_engine_model.sdc``   the SDC that the timing models were written from
-``README.txt``             what each file is and where it is an estimate
-=========================  ====================================================
+==========================  ====================================================
+file                        contents
+==========================  ====================================================
+``brx_engine.gds``          layout, cells and SRAMs merged
+``brx_engine.lef``          abstract, with pins and blockages up to M7
+``brx_engine_pins.txt``     pin order by edge, with layer and centre
+``brx_engine_slow.lib``     timing model at SS
+``brx_engine_typical.lib``  timing model at TT
+``brx_engine_fast.lib``     timing model at FF
+``brx_engine.v``            netlist of the signed-off layout
+``brx_engine.spef``         parasitics of the signed-off layout
+``brx_engine.sdc``          integration SDC, with the port budgets as numbers
+``brx_engine_model.sdc``    the SDC that the timing models were written from
+``README.txt``              what each file is and where it is an estimate
+==========================  ====================================================
 
 Each timing model was written by ``write_timing_model`` in an OpenROAD
 session of its own, with only that corner's libraries loaded. With several
@@ -93,21 +93,21 @@ those pins, so add the block's clock insertion (the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path``) to each budget, as
 ``scripts/read_views.tcl`` does.
 
-``make views-check`` read the views of release 1.0 back under a
+``make views-check`` read the views of release 1.0.1 back under a
 one-instance top (``scripts/read_views.tcl``), with the budgets moved by the
-models' insertion (159.7 to 212.9 ps at SS, 111.1 to 146.3 ps at FF).
+models' insertion (159.7 to 213.0 ps at SS, 111.1 to 146.3 ps at FF).
 
-=======  ==============  ==============  ==============  =============  =============
-corner   ``sym_valid``   ``burst_valid`` ``burst_valid`` worst setup    worst hold
-         clock to out    setup           hold            slack at top   slack at top
-=======  ==============  ==============  ==============  =============  =============
-SS       371.8 ps        -43.1 ps        75.0 ps         90.5 ps        19.5 ps
-TT       274.1 ps        -46.0 ps        72.8 ps         186.6 ps       15.6 ps
-FF       218.2 ps        -46.1 ps        69.6 ps         224.1 ps       11.6 ps
-=======  ==============  ==============  ==============  =============  =============
+=======  ==============  =================  =================  =============  =============
+corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup    worst hold
+         clock to out    setup              hold               slack at top   slack at top
+=======  ==============  =================  =================  =============  =============
+SS       371.8 ps        -43.1 ps           74.9 ps            91.1 ps        19.2 ps
+TT       274.1 ps        -46.0 ps           72.8 ps            186.8 ps       15.6 ps
+FF       218.2 ps        -46.1 ps           69.6 ps            224.2 ps       11.6 ps
+=======  ==============  =================  =================  =============  =============
 
 The worst setup at the top ends at ``sym_ready`` and the worst hold at
-``scan_in[11]``.
+``scan_in[14]`` at SS and ``scan_in[11]`` at TT and FF.
 
 A negative setup means that the data may arrive after the clock edge at the
 block's pin. The figures at SS and FF for paths through an SRAM are
@@ -117,11 +117,11 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and drives a buffered tree on M4 to
-M7, with every clock gate next to its flops. In release 1.0, sign-off read
+M7, with every clock gate next to its flops. In release 1.0.1, sign-off read
 the mean clock arrival at the port registers as 215.8 ps at SS, 166.2 ps at
-TT and 138.6 ps at FF, with 37.2 ps of skew at SS and 20.0 ps among the port
+TT and 138.6 ps at FF, with 37.3 ps of skew at SS and 20.0 ps among the port
 registers. Over every flop, clock gate and SRAM clock pin, the arrival at SS
-spreads from 193.7 to 253.7 ps (the project's clock report). Balance the
+spreads from 193.6 to 253.8 ps (the project's clock report). Balance the
 top's tree to the block's insertion, and leave the block's spread in your
 skew budget.
 
@@ -160,7 +160,7 @@ Scan
 
 The block has 16 scan chains of scan flops (``SDFH``), stitched by placement.
 Chains 0 to 14 hold the ``core_clk`` flops, 257 or 258 each, and chain 15
-holds the 363 ``ring_clk`` flops (release 1.0). ``scan_in[15]`` and ``scan_out[15]`` count
+holds the 363 ``ring_clk`` flops (release 1.0.1). ``scan_in[15]`` and ``scan_out[15]`` count
 from ``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
 In function ``scan_en`` must be held low, and the block is timed with it at 0.
 Every clock gate takes ``scan_en`` on its test enable, so shift clocks every
@@ -174,7 +174,7 @@ The block's supply pins are its M7 straps (0.544 um wide every 10.8 um),
 M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
-counted in the block's power and drop. In release 1.0, sign-off read a
+counted in the block's power and drop. In release 1.0.1, sign-off read a
 static drop of 1.12% on ``VDD`` and 1.04% on ``VSS`` with the M7 straps fed
 at 80 points, and 41.7 mW at TT on the workload run, 23.3 mW of it in the
 SRAMs. Leave the rest of the 3% budget to the levels above.
@@ -182,8 +182,8 @@ SRAMs. Leave the rest of the 3% budget to the levels above.
 Hold margin for flat timing
 ---------------------------
 
-In release 1.0, sign-off read the block's worst hold slack as +18.0 ps at SS,
-+13.9 ps at TT and +6.7 ps at FF. At FF the worst path runs from a context
+In release 1.0.1, sign-off read the block's worst hold slack as +17.5 ps at SS,
++14.3 ps at TT and +6.6 ps at FF. At FF the worst path runs from a context
 stage flop to the write data of a context RAM, so it rests on the SRAM's
 typical view. Flat timing of a top with the block's netlist and SPEF has read hold
 inside a block a few picoseconds worse than the block timed alone, so keep
@@ -198,13 +198,13 @@ What is estimated
 - The static IR drop is the block's own, with its M7 straps fed at the
   pitch the sign-off configuration gives, and not a top's bumps.
 
-Known layout error
-------------------
+DRC coverage
+------------
 
-Sign-off's DRC judges a draw of 40 of the die's 198 windows. A later draw on
-the release 1.0 layout found one marker of V1.S.2 (corner-to-corner spacing
-of two V1 vias, 23 nm) at (163.36, 57.95) um in block coordinates, at clock
-gate ``u_output.u_gate_skid.u_icg``. Run the kit's deck over the whole block
-in your top, and expect this marker until a later release mends it. The ECO
-stage after release 1.0 moves that gate by one site, which cleared the
-marker on a copy of the layout but has not been through a whole sign-off.
+Sign-off's DRC judges a draw of 40 of the die's 198 windows of 10 um. On the
+release 1.0.1 layout, the release run's draw and 13 seeded draws judged every
+window that sign-off draws, 153 in all, with no judged marker. The 45
+windows over the four SRAMs are never drawn, since the SRAMs have no layout.
+Release 1.0 had one V1.S.2 marker at a clock gate, which release 1.0.1 has
+mended in the flow (the router now keeps 23 nm between V1 corners). Run the
+kit's deck over the whole block in your top all the same.

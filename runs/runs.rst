@@ -7,12 +7,12 @@ clocks before the tree and global route parasitics after it. Hold is at FF.
 Area is the standard-cell area with taps after placement. A dash is a figure
 the run did not reach. The DRC count is the detailed router's. For final-3,
 WNS and hold are sign-off's, on the extracted layout after the ECO stage. For final-4 they are sign-off's on the final stage's layout, since its ECO
-stage did not end clean. For final-5 and release 1.0 they are sign-off's on
-the ECO stage's layout.
+stage did not end clean. For final-5 and both releases they are sign-off's
+on the ECO stage's layout.
 
-===============  ==============  ======  ======  =======  ========  ===  ========  ================================
+===============  ==============  ======  ======  =======  ========  ===  ========  ====================================
 run              stage reached   WNS ps  TNS ps  hold ps  overflow  DRC  area um2  record
-===============  ==============  ======  ======  =======  ========  ===  ========  ================================
+===============  ==============  ======  ======  =======  ========  ===  ========  ====================================
 synth-n3         synthesis       -       -       -        -         -    9,774     `Sizing <sizing.rst>`_
 place-n2-ripple  placement       -140    -       -        -         -    -         `Sizing <sizing.rst>`_
 place-n2         placement       -3.5    -16.0   -        -         -    7,030     `Placement <place_n2.rst>`_
@@ -22,4 +22,5 @@ final-3          sign-off        +10.4   0       +4.3     0         0    7,052  
 final-4          final stage     -0.3    -0.3    +3.7     0         0    6,977     `Final-4 <final_4.rst>`_
 final-5          sign-off        +16.5   0       +10.4    0         0    6,977     `Final-5 <final_5.rst>`_
 release 1.0      sign-off        +9.5    0       +6.7     0         0    6,977     `Release 1.0 <release_1_0.rst>`_
-===============  ==============  ======  ======  =======  ========  ===  ========  ================================
+release 1.0.1    sign-off        +9.5    0       +6.6     0         0    6,977     `Release 1.0.1 <release_1_0_1.rst>`_
+===============  ==============  ======  ======  =======  ========  ===  ========  ====================================

@@ -8,11 +8,11 @@ brx,core_area_um2,18106.7
 brx,die_area_um2,18708.8
 brx,excepted_endpoints,1148
 brx,exceptions,18
-brx,hold_slack_ns,0.006654
+brx,hold_slack_ns,0.006636
 brx,max_delays_ns,1
 brx,period_ns,1
-brx,power_mw,41.6522
-brx,setup_slack_ns,0.009472
+brx,power_mw,41.652
+brx,setup_slack_ns,0.00947
 brx,synth_cells,52799
 brx,timed_endpoints,18404
-brx,wire_length_um,256373
+brx,wire_length_um,256390

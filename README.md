@@ -9,30 +9,39 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design, release 1.0](runs/release_1_0.png)
+![Routed design, release 1.0.1](runs/release_1_0_1.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 013ef2b. The block is signed off by the project's
+Release 1.0.1 is commit bfb9106. It mends release 1.0's one known DRC error
+at its cause and changes no RTL. The block is signed off by the project's
 rule: on a clean clone of that commit, `make signoff THREADS=8` ended in
-SIGNOFF PASS, with the lock compared, and every own check of
-`make backend-check` passed. `signoff run signoff/brx.toml --release` on the
-same layout also ended in SIGNOFF PASS (29 checks passed, `record` among
-them). Sign-off's DRC judges a draw of 40 of the die's 198 windows, and a
-later draw found one DRC marker in the release layout (see the open items),
-so the layout is signed off but not free of DRC errors, and the DRC target
-is missed there. The record is `runs/release_1_0.rst`, and every figure
-below comes from that run unless the table names another. The commits after
-013ef2b add records and documents, one fix to the target check's damaged
-copy (commit 9d6ecf4), which `make signoff` does not run, the ECO
-stage's move of one clock gate for the DRC marker below, which has not been
-through a whole sign-off, and 15 more lone tap writes in the ring case.
-Release 1.0's ring case wrote a tap's real part alone for tap 3 only, so a
-write that leaks from one part of another tap into its other part was not
-seen. The ring case now writes each part of each of the 8 taps alone, 16
-writes (listed in `tests/cases/README.rst`), and the generator fails unless
-the output changes when any one of them also lands in the other part of its
-tap.
+SIGNOFF PASS (28 checks passed, the lock compared) and every own check of
+`make backend-check` passed, and `signoff run signoff/brx.toml --release`
+on the same layout ended in SIGNOFF PASS too. The record is
+`runs/release_1_0_1.rst`, and every figure below comes from that run unless
+the table names another.
+
+Release 1.0 (commit 013ef2b, `runs/release_1_0.rst`) carried a V1.S.2
+marker (corner-to-corner spacing of two V1 cuts, 23 nm) at a clock gate,
+found by a DRC draw after the release. Its cause was the rule that the router
+is given: the technology LEF gives V1 only 18 nm of spacing, so pin access put
+a cut on the M1 stub of a clock gate's CLK pin 18 to 21 nm from the pin's own
+V1, in final-3 and in release 1.0 alike. The floorplan stage now gives the
+router the corner rule in a run-time copy of the technology LEF, the ECO stage
+names no cell to move, and the rebuilt layout has no such marker.
+
+Sign-off judges a draw of 40 of the die's 198 windows of 10 um. On the
+release 1.0.1 layout, the release run's own draw and 13 more (`--seed` 4, 5,
+8, 11, 17, 34, 38, 41, 43, 48, 49, 53 and 59) judged all 153 windows that
+sign-off ever draws, with 0 judged markers in each. The other 45 windows lie
+over the four SRAMs, which have no layout, and none of 61 draws (the default
+and seeds 1 to 60) chose one of them. The draws, their windows and how the
+seeds were chosen are in `runs/release_1_0_1.rst`.
+
+The commits after bfb9106 add records, documents, the script that lists the
+DRC windows of each draw, and the proposed warm start of release 1.1 (below)
+with its make targets, none of which `make signoff` runs or changes.
 
 The RTL was frozen at commit 7208117 and changed once since, for the
 gated-flop requirement (the configuration crossing and the stall root
@@ -43,20 +52,20 @@ so the flat timing check across a hierarchy does not apply.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, `func` | slack >= 0 at 1.0 GHz | +9.5 ps SS, +168.2 ps TT, +210.7 ps FF | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +674.4 ps SS, +757.9 ps TT, +800.9 ps FF | sign-off |
-| hold, both modes | slack >= 0 | +18.0 ps SS, +13.9 ps TT, +6.7 ps FF | sign-off |
+| setup, `func` | slack >= 0 at 1.0 GHz | +9.5 ps SS, +168.9 ps TT, +210.7 ps FF | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +675.4 ps SS, +758.9 ps TT, +802.6 ps FF | sign-off |
+| hold, both modes | slack >= 0 | +17.5 ps SS, +14.3 ps TT, +6.6 ps FF | sign-off |
 | placed cells | about 50,000 | 52,733 and 1,979 taps after placement, 57,892 at sign-off | placement report, sign-off |
 | utilization | 53% | 52.48% of the fixed outline as planned, 52.6% after placement repair | floorplan check, placement report |
 | outline | 1.6:1, fixed at freeze | core 170.208 x 106.380 um at (1.08, 1.08), die 172.368 x 108.540 um (18,708.8 um2) | floorplan check, sign-off goal |
 | SLVT share | at most 28% of cells | 5.0% of 57,892 | own target check |
 | gated flops | at least 85%, stall among the enables | 89.4% of 4,222 flops | own target check |
-| clock-gated flop share report | a report | `build/flow/reports/gated_flops.txt`, excerpt in `runs/excerpts/release_1_0_gated_flops.txt` | own target check |
-| insertion delay | at most 350 ps at SS | 253.7 ps at the latest pin; 215.8 ps mean at the port registers | own clock report, sign-off |
-| skew | within 80 ps over flops, gates and SRAM pins | 60.0 ps (193.7 to 253.7 ps); sign-off's register skew 37.2 ps, port skew 20.0 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 49.6 ps `core_clk`, 35.2 ps `ring_clk` | own clock report |
+| clock-gated flop share report | a report | `build/flow/reports/gated_flops.txt`, copy in `runs/excerpts/release_1_0_1_gated_flops.txt` | own target check |
+| insertion delay | at most 350 ps at SS | 253.8 ps at the latest pin; 215.8 ps mean at the port registers | own clock report, sign-off |
+| skew | within 80 ps over flops, gates and SRAM pins | 60.1 ps (193.6 to 253.8 ps); sign-off's register skew 37.3 ps, port skew 20.0 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 49.6 ps `core_clk`, 35.1 ps `ring_clk` | own clock report |
 | routing | no overflow, M1 to M7 | no overflow, 0 router violations, no net above M7 | flow, own target check |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in the 40 of 198 windows that sign-off drew; one V1.S.2 marker in a later draw (see below); LVS clean | sign-off, `--only drc` draws |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in each of 14 draws, which judged all 153 windows that sign-off draws (45 windows over the SRAMs are never drawn); LVS clean | sign-off, `--only drc` draws |
 | IR drop | 3% per rail | 1.12% VDD, 1.04% VSS, static | sign-off |
 | power | - | 41.7 mW at TT on the workload run, 0.61 mW leakage | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | sign-off bench, workload run |
@@ -75,37 +84,38 @@ that the release run recorded.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.0.1:
 
-- Setup at SS, which final-4 missed by 0.3 ps: the route stage now repeats
-  its repair on each new global route at a 20 ps margin (`runs/final_5.rst`).
-- The own skew over flops, gates and SRAM pins, 91.1 ps in final-5: the
-  clock tree stage moves clock pins off trunk nets (`runs/final_5.rst`).
-- The gated-flop share, 79.6% in final-3, now 89.4% (`runs/final_4.rst`).
-- scan_en is built and mended in the flow, and the ECO stage found nothing to
-  split or swap.
-- Mutant survivors 4 and 94 are killed by case changes.
+- The V1.S.2 marker of release 1.0: the router is given the corner rule,
+  and 14 draws judged every window that sign-off draws on the new layout
+  (`runs/release_1_0_1.rst`).
+- The ring case writes each part of each of the 8 taps alone (16 writes,
+  listed in `tests/cases/README.rst`), and the generator fails unless the
+  output changes without each write and when it also lands in the other part
+  of its tap. Release 1.0's case did this for tap 3's real part only.
+
+Closed in release 1.0 (`runs/release_1_0.rst`): setup at SS and the own skew
+(`runs/final_5.rst`), the gated-flop share (`runs/final_4.rst`), the scan_en
+tree, and mutant survivors 4 and 94.
+
+Not built: the warm start proposed for release 1.1, which would start a
+returning ONU's carrier loop at its saved frequency. Its review (the section
+"Warm start review" of `doc/design_review.rst`) showed that a returning ONU's
+lock time is the pull-in of each burst's random carrier phase, 230 symbols
+cold, 240 warm and 236 from the exact frequency, so the change cannot shorten
+it. The proposal's specification is kept in `doc/plan.rst`, and its model,
+cases and review runs in `eco/warm_start` (`make eco-warm-model`,
+`make eco-warm-review`).
 
 Open, each with its best figure and cause:
 
-- DRC is sampled, and the release layout has at least one DRC error. Each
-  sign-off run draws 40 of the die's 198 windows. Twelve more draws on the
-  release layout (`--seed` 2 to 13) brought the windows checked to 141 of
-  198, and seed 5 found one marker of V1.S.2 (corner-to-corner spacing of
-  two V1 vias, 23 nm) at (163.36, 57.95), at the east end of clock gate
-  `u_output.u_gate_skid.u_icg`. Final-3 had one of the same rule at another
-  clock gate's pin, which its ECO mended by moving the gate one site. The
-  router does not know this rule. Seed 13 found the same marker, the other
-  draws passed, and 57 windows were never drawn. The ECO stage now moves
-  that gate one site west. On a copy of the release layout the move routed
-  with 0 violations, and the draws of seeds 5 and 1, LVS and slack passed
-  (setup +9.5 ps, hold +6.7 ps). It waits for a whole sign-off, so `make
-  signoff` on this checkout gives a layout that is not release 1.0's.
+- DRC judges windows of 10 um, and the 45 windows over the four SRAMs are
+  never drawn. The SRAMs have no layout and are checked as their LEF pins.
 - The SPEF comes from the flow's one extraction rule set, the same for every
   corner, and the SRAMs have a typical view only. Paths through an SRAM at
   SS and FF, in sign-off and in the timing models, rest on that view with a
   10% derate, so they are estimates.
-- Hold at FF is +6.7 ps at worst, from a context stage flop to the context
+- Hold at FF is +6.6 ps at worst, from a context stage flop to the context
   RAM's write data. A flat timing run at a top may read hold inside a block
   a few ps worse than the block alone (see `doc/integration.rst`).
 - The bench checks the crossing's internal rules by assertions in the RTL.
@@ -120,7 +130,7 @@ Open, each with its best figure and cause:
 - Mutant survivors that no port can show:
   - 10 and 14: the saved frequency estimate and integrator are stored for
     each ONU but never loaded back (a staging gate's enable and a write data
-    bit).
+    bit). The warm start would have read them, and is not built.
   - 96: the context load strobe's stall term, since the stall is low from the
     FFT entry through the load.
   - 108: the context read strobe, whose extra reads are masked.
@@ -144,6 +154,7 @@ Open, each with its best figure and cause:
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration; `brx.limits.toml` is the specification's and is locked |
 | `runs/` | run table, run records, layout picture and report excerpts |
+| `eco/` | changes kept as patches on a copy of the sources: `warm_start`, the proposed warm start, with its model and review runs |
 
 ## Use
 
@@ -168,6 +179,8 @@ Python packages, runs it, takes the flow through placement with its own checks
 | `signoff run signoff/brx.toml -D flow=build/flow --release` | the release bars on the built layout, after `make signoff` |
 | `make backend-check` | the own checks of the final layout: clock insertion, skew and slew, scan shift, four-state simulation, targets, and the gated-flop share report |
 | `make backend-check-broken` | each own check on a damaged input, where it must fail |
+| `make eco-warm-model`, `make eco-warm-review` | the proposed warm start's model, cases and figures, and its review's runs, on a patched copy in `build/eco/warm_start` |
+| `$PYTHON_EXE scripts/drc_windows.py build/signoff/brx build/signoff/drc_seedK ...` | the windows that each DRC draw judged, their union and the windows never judged |
 
 Tools the project needs: `signoff` (the sign-off command), Yosys with
 read_slang, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, and

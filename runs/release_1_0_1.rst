@@ -98,7 +98,10 @@ rule: the release 1.0.1 run's timing at global route equals that of the
 rebuilt release 1.0 to the tenth of a ps (-58.9 ps before repair, +12.9 ps
 after the second round). Its detailed route took 22 minutes on 8 threads
 (7,266 violations after the first pass, 0 after the fifth), and the V1 rules
-over its whole die, again outside sign-off, find no V1.S.2 marker.
+over its whole die, again outside sign-off, find no V1.S.2 marker. The
+floorplan stage stops unless the technology file has exactly one end of
+its V1 layer to add the rule to, and it was seen to stop on a copy whose
+V1 layer was renamed.
 
 DRC windows
 -----------
@@ -121,7 +124,9 @@ build/signoff/drc_seedK -j 2``, three at a time beside the release run.
 ``scripts/drc_windows.py`` places each clip in the grid of windows (column
 and row from the die's lower left, 18 by 11) by the centre of its V1 shapes,
 and prints each draw's windows, their union and the windows that no draw
-judged (``runs/excerpts/release_1_0_1_drc_windows.txt``).
+judged (``runs/excerpts/release_1_0_1_drc_windows.txt``). The script stops
+on a draw without clips, as it did on a copy of one draw with its clips
+removed.
 
 ============  ====  ==============  ===========  ==============  =======
 draw          drc   judged markers  new windows  windows so far  seconds

@@ -120,7 +120,8 @@ which found release 1.0's marker, was added.
 
 Each seeded draw ran on the release 1.0.1 layout in the release clone as
 ``signoff run signoff/brx.toml -D flow=build/flow --only drc --seed K --out
-build/signoff/drc_seedK -j 2``, three at a time beside the release run.
+build/signoff/drc_seedK -j 2``, three at a time beside the sign-off and
+release runs.
 ``scripts/drc_windows.py`` places each clip in the grid of windows (column
 and row from the die's lower left, 18 by 11) by the centre of its V1 shapes,
 and prints each draw's windows, their union and the windows that no draw

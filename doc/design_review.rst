@@ -4,8 +4,9 @@ Design review
 The plan of the engine was reviewed against the requirements before any design
 work, by working concrete cases through it. A second round on the plan and the
 requirements added cases P1 to P5, and a third round on the crossing that
-holds the configuration twice added C1 to C9, and a fourth round on the warm
-start proposed for release 1.1 added W1 to W7. Each row gives the failing case
+holds the configuration twice added C1 to C9, a fourth round on a warm start
+of the carrier loop, a proposal now withdrawn, added W1 to W7, and a fifth
+round on the 1.1 GHz speed grade added G1 to G5 and S1 onward. Each row gives the failing case
 as it stood in the plan, its severity, the fix that the specification now
 carries, and the test or run that shows it. Bench runs are named by their
 ``+test`` argument.
@@ -291,7 +292,7 @@ These were found while the model and the bench were written. They stay open.
        (P3), so no port shows them and a fault in their storage is unseen.
      - low
      - None. They are kept as the record of the ONU. The warm start would
-       have loaded them back, but it is held back (W1).
+       have loaded them back, but it is withdrawn (W1).
      - Not covered. Mutants 10 and 14 (a staging gate's enable and a write
        data bit) survive, and stay unobservable in release 1.0.1, whose RTL
        is unchanged.
@@ -301,9 +302,10 @@ Warm start review
 
 The warm start (plan, section "Warm start from the saved frequency") was
 reviewed against the requirements and the plan by working each case below
-through the bit-exact model with the warm start on. It is held back because of
-W1, so the engine, its cases and its tests are unchanged, and the fix column
-gives what a new design of the change would need.
+through the bit-exact model with the warm start on. The proposal is withdrawn
+because of W1 and kept as a record, so the engine, its cases and its tests are
+unchanged, and the fix column gives what a new design of the change would
+need.
 
 Every figure comes from a run of the patched model. ``make eco-warm-model``
 gives the window and lock figures of the proposal itself. ``make
@@ -334,7 +336,7 @@ nothing and back no row.
        sequence from symbol 149 on average cold, 152 warm). The change
        cannot deliver its purpose.
      - high
-     - Leave the warm start out of release 1.1. A shorter pull-in needs a
+     - Withdraw the warm start. A shorter pull-in needs a
        start phase taken from the burst itself, which the saved word cannot
        give.
      - ``make eco-warm-review`` runs ``lock`` (230, 240, 236 and the

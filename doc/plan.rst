@@ -364,14 +364,15 @@ the last update of the burst, and sets the context's valid bit. Only a burst
 that reached the payload and ended there is saved.
 
 A change that would start the carrier loop of a returning ONU at its saved
-frequency is specified in "Warm start from the saved frequency" below, and the
-engine does not contain it.
+frequency is specified in "Warm start from the saved frequency" below. It is a
+withdrawn proposal, and the engine does not contain it.
 
 Warm start from the saved frequency
 -----------------------------------
 
-This section specifies a change that was proposed for release 1.1 and then
-held back by the design review (section "Warm start review", finding W1). The
+This section is a withdrawn proposal, kept as a record. It specifies a change
+that the design review (section "Warm start review", finding W1) showed cannot
+deliver its purpose. The
 lock time of a returning ONU is set by the pull-in of the carrier phase of each
 new burst, so starting the loop at the exact frequency does not shorten it. The
 engine does not contain the change. Its model, cases and tests are kept as a

@@ -1,7 +1,7 @@
 Warm start
 ==========
 
-The warm start is a change that was proposed for release 1.1. At the load
+The warm start is a withdrawn proposal, kept here as a record. At the load
 phase, a returning ONU's carrier loop would start at the frequency saved in its
 context word, when that frequency lies within ``WARM_WINDOW`` (80) of the new
 tone estimate. The integrator would then be loaded with
@@ -10,13 +10,13 @@ tone estimate. The integrator would then be loaded with
 Every other burst would start cold, as in release 1.0. The block specification (Burst receiver
 engine, section "Warm start from the saved frequency") gives the whole change.
 
-The change is held back by the design review, section "Warm start review",
+The change was withdrawn after the design review, section "Warm start review",
 finding W1. The lock time of a returning ONU is set by the pull-in of the
 random carrier phase of each new burst, so a start at the exact frequency does
 not shorten it (236 symbols against 230 cold, and 240 with the warm start).
-The equalizer does not wait for the carrier loop either. Release 1.1 is not
-built, the RTL, model, cases and tests of the engine are unchanged, and the
-change is kept here so that it can be taken up again with another design.
+The equalizer does not wait for the carrier loop either. The RTL, model, cases
+and tests of the engine do not contain it, and the change is kept here so that
+it can be taken up again with another design.
 
 Patch
 -----

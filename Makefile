@@ -54,10 +54,29 @@ clean:
 -include flow/backend.mk
 -include eco/eco.mk
 
-# Rebuild to GDS, run the whole sign-off and record it, then the project's own checks
-.PHONY: signoff
-signoff: $(FLOW_DIR)/7_eco.gds
+# Speed grades: brx at 1.0 GHz in build/flow, and brx_1100 at 1.1 GHz in
+# build/flow_1100, from the same sources
+SIGNOFF_CONFIG ?= signoff/brx.toml
+GRADE_1100 := FLOW_DIR=build/flow_1100 FLOW_GRADE=brx_1100 CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/brx_1100.toml
+
+# Rebuild both grades to GDS, run the whole sign-off of each and record it,
+# then the project's own checks
+.PHONY: signoff signoff-1000 signoff-1100 signoff-grade grade-1100
+signoff: signoff-1000 signoff-1100
+
+signoff-1000:
+	$(MAKE) --no-print-directory signoff-grade
+
+signoff-1100:
+	$(MAKE) --no-print-directory signoff-grade $(GRADE_1100)
+
+signoff-grade: $(FLOW_DIR)/7_eco.gds
 	status=0; \
-	signoff run signoff/brx.toml -D flow=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory backend-check || status=1; \
 	exit $$status
+
+# Run any target for the grade, for example make grade-1100 TARGET=route
+TARGET ?= gds
+grade-1100:
+	$(MAKE) --no-print-directory $(TARGET) $(GRADE_1100)

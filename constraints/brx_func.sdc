@@ -1,7 +1,12 @@
 # Functional mode of brx
 
-# Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Clocks. The 1.1 GHz grade runs core_clk at 909 ps, so its flow and its
+# sign-off set CORE_PERIOD_PS.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -3,7 +3,9 @@
 FLOW_DIR ?= build/flow
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BACKEND_THREADS ?= 8
-BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BACKEND_THREADS)
+FLOW_GRADE ?= brx
+CORE_PERIOD_PS ?= 1000
+BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BACKEND_THREADS) FLOW_GRADE=$(FLOW_GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 BACKEND_PROGRESS := ^(cts|route|finish|eco|views|timing|stream_gds|clock_report|scan_shift|xprop|check_targets|layout_image|PASS|FAIL|Error|ERROR)
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl constraints/brx_func.sdc
 
@@ -21,7 +23,8 @@ define backend_stage
 	  exit $$status
 endef
 
-.PHONY: cts route final eco gds views backend backend-check backend-check-broken
+.PHONY: cts route final eco gds views backend backend-check backend-check-broken \
+  views-compare views-compare-broken
 
 # The signed-off layout is the ECO stage's output
 SIGNED := $(FLOW_DIR)/7_eco
@@ -85,16 +88,58 @@ views-check:
 	done
 	@cat $(VIEWS)/check/summary.txt
 
-# Run every own check of the final layout, and fail if any failed
+++ flow/backend.mk
+# Compare the 1.1 GHz grade's outline, pins and pin order with the 1.0 GHz
+# block's views. Blockages and timing views are left out because they may
+# differ between grades.
+VIEWS_REFERENCE ?= build/flow/views
+VIEWS_GRADE ?= build/flow_1100/views
+views-compare:
+	$(FLOW_PYTHON) scripts/compare_views.py --reference $(VIEWS_REFERENCE) --grade $(VIEWS_GRADE)
+
+# The comparison must fail between the grade and a copy of its LEF and pin
+# order with the first pin moved one track (0.144 um) along its edge
+VIEWS_MOVED := build/backend/broken/views_moved
+views-compare-broken:
+	@rm -rf $(VIEWS_MOVED); mkdir -p $(VIEWS_MOVED)
+	@set -e; \
+	row=$$(awk '!/^#/ && NF { print; exit }' $(VIEWS_GRADE)/brx_engine_pins.txt); \
+	name=$$(echo "$$row" | awk '{ print $$1 }'); edge=$$(echo "$$row" | awk '{ print $$3 }'); \
+	case "$$edge" in west|east) axis=y ;; north|south) axis=x ;; *) echo "views: FAIL, no pin row in $(VIEWS_GRADE)/brx_engine_pins.txt"; exit 1 ;; esac; \
+	awk -v pin="$$name" -v axis=$$axis '\
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { \
+	    if (axis == "y") { $$3 = sprintf("%.3f", $$3 + 0.144); $$5 = sprintf("%.3f", $$5 + 0.144) } \
+	    else { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144) } } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print }' $(VIEWS_GRADE)/brx_engine.lef > $(VIEWS_MOVED)/brx_engine.lef; \
+	awk -v pin="$$name" -v axis=$$axis '\
+	  !/^#/ && $$1 == pin { \
+	    if (axis == "y") $$6 += 0.144; else $$5 += 0.144; \
+	    $$0 = sprintf("%-24s %-9s %-5s %-5s %10.3f %10.3f", $$1, $$2, $$3, $$4, $$5, $$6) } \
+	  { print }' $(VIEWS_GRADE)/brx_engine_pins.txt > $(VIEWS_MOVED)/brx_engine_pins.txt; \
+	if cmp -s $(VIEWS_GRADE)/brx_engine.lef $(VIEWS_MOVED)/brx_engine.lef; then \
+	  echo "views: FAIL, pin $$name was not moved in the LEF copy"; exit 1; fi; \
+	echo "views: compare_views on $(VIEWS_MOVED), pin $$name moved 0.144 um in $$axis"; \
+	log=build/backend/broken/views_compare.log; \
+	if $(FLOW_PYTHON) scripts/compare_views.py --reference $(VIEWS_GRADE) --grade $(VIEWS_MOVED) > $$log 2>&1; then \
+	  echo "views: compare_views passed a moved pin, see $$log"; exit 1; fi; \
+	if ! grep -F "FAIL pin $$name " $$log; then \
+	  echo "views: compare_views failed without naming pin $$name, see $$log"; exit 1; fi; \
+	echo "views: compare_views failed on the moved pin"
+
+# Run every own check of the final layout, and fail if any failed. Each
+# grade keeps its work in its own flow folder.
+CHECK_WORK = $(FLOW_DIR)/checks
 backend-check: $(SIGNED).odb
 	@status=0; \
 	for corner in slow typical; do \
 	  $(MAKE) --no-print-directory backend-run STEP=clock_$$corner \
-	    COMMAND="$(BACKEND_ENV) CLOCK_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl" || status=1; \
+	    COMMAND="$(BACKEND_ENV) CLOCK_CORNER=$$corner CLOCK_WORK=$(CHECK_WORK)/clock_report openroad -no_init -exit scripts/clock_report.tcl" || status=1; \
 	done; \
-	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(SIGNED).v" || status=1; \
-	$(MAKE) --no-print-directory backend-run STEP=xprop COMMAND="scripts/xprop" || status=1; \
-	$(MAKE) --no-print-directory backend-run STEP=xprop_netlist COMMAND="scripts/xprop --netlist $(SIGNED).v" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(SIGNED).v --work $(CHECK_WORK)/scan_shift" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=xprop COMMAND="scripts/xprop --work $(CHECK_WORK)/xprop" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=xprop_netlist COMMAND="scripts/xprop --netlist $(SIGNED).v --work $(CHECK_WORK)/xprop_netlist" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=check_targets \
 	  COMMAND="$(BACKEND_ENV) openroad -no_init -exit scripts/check_targets" || status=1; \
 	if [ $$status -ne 0 ]; then echo "backend: FAIL, some checks failed, see $(FLOW_DIR)/logs"; fi; \

@@ -2,9 +2,11 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
+FLOW_GRADE ?= brx
+CORE_PERIOD_PS ?= 1000
 FLOW_RTL := $(if $(RTL),$(RTL),rtl/brx_pkg.sv rtl/brx_tables_pkg.sv $(filter-out rtl/brx_pkg.sv rtl/brx_tables_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS)
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS) FLOW_GRADE=$(FLOW_GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 FLOW_PROGRESS := ^(floorplan|scan_swap|scan_stitch|place|check_constraints|check_floorplan|cells_by_unit|layout_image|PASS|FAIL|Error|ERROR)
 
 # Run one stage with its log, show its progress lines, record its time,

@@ -6,6 +6,15 @@ set library_dir $platform_dir/lib/NLDM
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $flow_dir/reports
 
+# Speed grade and its core_clk period, which the SDC reads from the same
+# variable
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "brx"}]
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+set grade_periods {brx 1000 brx_1100 909}
+if {![dict exists $grade_periods $grade] || [dict get $grade_periods $grade] != $core_period} {
+  error "settings: grade $grade with a core_clk period of $core_period ps is not one of $grade_periods"
+}
+
 # Threads per run
 set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 

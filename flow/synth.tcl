@@ -65,10 +65,11 @@ set liberty_args {}
 foreach library $slow_libraries {
   lappend liberty_args -liberty $library
 }
-# Map for 750 ps, not the 1000 ps period: ABC sees neither the clock to
-# output and setup times nor the 30 ps uncertainty and the 5% derate, and at
-# 1000 ps it traded away the slack that these need.
-abc -D 750 -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+# Map for 75% of the period (750 ps at 1000 ps): ABC sees neither the clock
+# to output and setup times nor the 30 ps uncertainty and the 5% derate, and
+# at the full period it traded away the slack that these need.
+set abc_delay [expr {round(0.75 * $core_period)}]
+abc -D $abc_delay -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Count cells by unit before flattening

@@ -14,6 +14,7 @@ gds = "$flow/$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/brx_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

@@ -57,7 +57,10 @@ clean:
 # Speed grades: brx at 1.0 GHz in build/flow, and brx_1100 at 1.1 GHz in
 # build/flow_1100, from the same sources
 SIGNOFF_CONFIG ?= signoff/brx.toml
-GRADE_1100 := FLOW_DIR=build/flow_1100 FLOW_GRADE=brx_1100 CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/brx_1100.toml
+# The grade routes on 7 threads, so that both grades side by side (make -j2
+# signoff) take the 15 cores
+GRADE_1100 := FLOW_DIR=build/flow_1100 FLOW_GRADE=brx_1100 CORE_PERIOD_PS=909 BACKEND_THREADS=7 \
+  SIGNOFF_CONFIG=signoff/brx_1100.toml
 
 # Rebuild both grades to GDS, run the whole sign-off of each and record it,
 # then the project's own checks

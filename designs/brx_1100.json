@@ -17,6 +17,7 @@
     "rtl/brx_tone_fft.sv",
     "rtl/brx_context_store.sv",
     "rtl/brx_burst_control.sv",
+    "rtl/brx_ready_select.sv",
     "rtl/brx_output.sv",
     "rtl/brx_ring_node.sv",
     "rtl/brx_config.sv",

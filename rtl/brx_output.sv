@@ -37,7 +37,21 @@ module brx_output (
   symbol_t    skid_second;
   logic [1:0] skid_count;
   logic       arriving;
-  logic       offer_free;
+  logic       valid_taken;
+  logic       valid_waiting;
+  logic       valid_next;
+  logic [1:0] count_taken;
+  logic [1:0] count_waiting;
+  logic [1:0] count_next;
+  symbol_t    offered_taken;
+  symbol_t    offered_waiting;
+  symbol_t    offered_next;
+  symbol_t    skid_first_taken;
+  symbol_t    skid_first_waiting;
+  symbol_t    skid_first_next;
+  symbol_t    skid_second_taken;
+  symbol_t    skid_second_waiting;
+  symbol_t    skid_second_next;
   logic       offered_clk;
   logic       skid_clk;
 
@@ -53,21 +67,89 @@ module brx_output (
     y_q:           soft_y_q
   };
 
-  // The offered symbol moves on when it is taken or when none is offered
-  assign offer_free = !sym_valid || sym_ready;
+  // Both next states are built from registers and early inputs, and
+  // sym_ready only picks one in front of each register. The synchronous
+  // reset is folded into both, so that the select stays the last gate.
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sym_valid <= 1'b0;
-      skid_count <= 2'd0;
-    end else if (offer_free) begin
-      sym_valid <= skid_count != 2'd0 || arriving;
-      if (skid_count != 2'd0) begin
-        skid_count <= skid_count - 2'd1 + {1'b0, arriving};
-      end
+  // Next state when the offered symbol is taken or none is offered
+  always_comb begin
+    valid_taken = skid_count != 2'd0 || arriving;
+    count_taken = skid_count;
+    offered_taken = offered;
+    skid_first_taken = skid_count == 2'd2 ? skid_second : incoming;
+    skid_second_taken = incoming;
+    if (skid_count != 2'd0) begin
+      count_taken = skid_count - 2'd1 + {1'b0, arriving};
+      offered_taken = skid_first;
     end else if (arriving) begin
-      skid_count <= skid_count + 2'd1;
+      offered_taken = incoming;
     end
+    if (!rst_n) begin
+      valid_taken = 1'b0;
+      count_taken = 2'd0;
+      offered_taken = '0;
+    end
+  end
+
+  // Next state when sym_ready is low. The skid entries have no reset, so
+  // they keep shifting under sym_valid in reset as they always did.
+  always_comb begin
+    valid_waiting = valid_taken;
+    count_waiting = count_taken;
+    offered_waiting = offered_taken;
+    skid_first_waiting = skid_first_taken;
+    skid_second_waiting = skid_second_taken;
+    if (sym_valid) begin
+      skid_first_waiting = arriving && skid_count == 2'd0 ? incoming : skid_first;
+      skid_second_waiting = arriving && skid_count != 2'd0 ? incoming : skid_second;
+    end
+    if (sym_valid && rst_n) begin
+      valid_waiting = 1'b1;
+      count_waiting = skid_count + {1'b0, arriving};
+      offered_waiting = offered;
+    end
+  end
+
+  // Select on sym_ready
+  brx_ready_select #(.WIDTH(1)) u_select_valid (
+    .ready    (sym_ready),
+    .taken    (valid_taken),
+    .waiting  (valid_waiting),
+    .selected (valid_next)
+  );
+
+  brx_ready_select #(.WIDTH(2)) u_select_count (
+    .ready    (sym_ready),
+    .taken    (count_taken),
+    .waiting  (count_waiting),
+    .selected (count_next)
+  );
+
+  brx_ready_select #(.WIDTH($bits(symbol_t))) u_select_offered (
+    .ready    (sym_ready),
+    .taken    (offered_taken),
+    .waiting  (offered_waiting),
+    .selected (offered_next)
+  );
+
+  brx_ready_select #(.WIDTH($bits(symbol_t))) u_select_skid_first (
+    .ready    (sym_ready),
+    .taken    (skid_first_taken),
+    .waiting  (skid_first_waiting),
+    .selected (skid_first_next)
+  );
+
+  brx_ready_select #(.WIDTH($bits(symbol_t))) u_select_skid_second (
+    .ready    (sym_ready),
+    .taken    (skid_second_taken),
+    .waiting  (skid_second_waiting),
+    .selected (skid_second_next)
+  );
+
+  // Valid and occupancy
+  always_ff @(posedge clk) begin
+    sym_valid <= valid_next;
+    skid_count <= count_next;
   end
 
   // Offered symbol
@@ -79,13 +161,7 @@ module brx_output (
   );
 
   always_ff @(posedge offered_clk) begin
-    if (!rst_n) begin
-      offered <= '0;
-    end else if (offer_free && skid_count != 2'd0) begin
-      offered <= skid_first;
-    end else if (offer_free && arriving) begin
-      offered <= incoming;
-    end
+    offered <= offered_next;
   end
 
   // Skid entries, oldest first
@@ -97,14 +173,8 @@ module brx_output (
   );
 
   always_ff @(posedge skid_clk) begin
-    if (offer_free) begin
-      skid_first <= skid_count == 2'd2 ? skid_second : incoming;
-      skid_second <= incoming;
-    end else if (arriving && skid_count == 2'd0) begin
-      skid_first <= incoming;
-    end else if (arriving) begin
-      skid_second <= incoming;
-    end
+    skid_first <= skid_first_next;
+    skid_second <= skid_second_next;
   end
 
   assign skid_full = skid_count == 2'd2;

@@ -88,7 +88,6 @@ views-check:
 	done
 	@cat $(VIEWS)/check/summary.txt
 
-++ flow/backend.mk
 # Compare the 1.1 GHz grade's outline, pins and pin order with the 1.0 GHz
 # block's views. Blockages and timing views are left out because they may
 # differ between grades.

@@ -829,3 +829,133 @@ which are the block's power pins. M8 and M9 belong to the top. Over each SRAM,
 M5 straps every 2.7 um cross the macro's M4 supply pins. The V6 cuts between
 M6 and M7 are spaced 80 nm apart, because the deck wants 45 nm between cuts
 and the LEF's default array leaves 34 nm.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The block has a second grade, ``brx_1100``, whose ``core_clk`` runs at
+909 ps at SS. It is built from the same RTL as the 1.0 GHz block and keeps its
+function cycle for cycle: the PLL loop stays at 9 cycles, the LMS loop at 7,
+and no stage is added inside a loop. It also keeps the top's floorplan, so
+that you can drop it in place of the 1.0 GHz block: the same die outline, pin
+positions, layers and order, and the same macro placement and orientation.
+Every other limit is the 1.0 GHz block's, the port budgets included, because
+they are set in nanoseconds by the neighbours' paths. The outline stays
+fixed, so the grade's utilization is a result and is reported beside the
+1.0 GHz block's 52.48%, not held to 53%.
+
+================================  =================  =====================
+target                            1.0 GHz block      1.1 GHz grade
+================================  =================  =====================
+``core_clk`` period at SS         1,000 ps           909 ps
+``ring_clk``, shift, crossings    4 ns, 10 ns, 1.0 ns  the same
+uncertainty, setup and hold       30 ps and 8 ps     the same
+port budgets                      0.45, 0.50, 1.6 ns  the same
+insertion and skew at SS          350 ps, 80 ps      the same
+SLVT share                        at most 28%        the same
+gated flops (with the stall)      at least 85%       the same
+SRAM paths at SS                  positive           at least 25 ps
+================================  =================  =====================
+
+The SRAM paths keep 25 ps more at SS because the SRAMs have only a typical
+view. The SDC derates it by 10%, and the real slow access can be about 20%
+longer.
+
+Budget by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1's routed database timed at 909 ps (run grade-1100-baseline)
+misses setup at SS by up to 81.5 ps on 394 endpoints, and no endpoint misses
+by more than the 91 ps that the shorter period takes. Each class that misses
+closes from four sources:
+
+- SLVT on the cells of its failing paths. An SLVT cell is 15 to 18% faster
+  than its LVT twin at SS (AND3x1, XNOR2x2, BUFx4 and NAND2x1 in the kit's
+  views) and has the same footprint, so a swap costs no area.
+- Placement and the flow's buffering of the worst cones, since timing-driven
+  placement at 909 ps weights them more, and repair splits the broadcast nets
+  (the worst path loses about 80 ps in the broadcast of a delay-line entry to
+  36 loads).
+- Regional register copies of the derotated samples, the LMS error and the
+  context word.
+- Retiming without new latency: a term computed one stage early from
+  registered operands, or part of a sum moved to a neighbouring stage of the
+  same loop.
+
+The flow gives the first two on its own, so they are planned for every
+class. Copies and retiming change the RTL, so they are held in reserve and
+are taken only for a class that the first two leave failing, from the
+neighbours named in the last column. The ``sym_ready`` class is the
+exception: its design (below) computes both next states from registers, which
+is retiming without new latency. Each row needs its shortfall at 909 ps and a
+20 ps margin, the setup margin to which the route stage repairs on
+global-route parasitics.
+
+==========================  ======  =====  ====  =====  =====  ==========================
+class                       held    need   SLVT  place  other  reserve
+==========================  ======  =====  ====  =====  =====  ==========================
+S7 LMS update products      +9.5    101.5  70    35     0      copy of the aligned sample
+                                                                and error (S6 +222.4)
+S8 coefficient accumulators +35.8   75.2   60    20     0      step shift into S7, rounding
+                                                                into S9 (+430.6)
+S6 phase error              +32.4   78.6   60    20     0      sign terms from S5
+S7 loop filter              +43.9   67.1   50    20     0      gain select in S6
+FFT butterfly products      +42.5   68.5   50    20     0      operand copies
+S5 adder trees              +55.8   55.2   40    20     0      first adder level in S4
+S4 tap products             +62.0   49.0   35    15     0      delay-line copies
+S1 derotation products      +79.4   31.6   25    10     0      table copies in S9
+``sym_ready``               +70.2   40.8   0     0      100    none needed
+stall to gate enables       +137.3  0      0     0      0      tree below the root
+SRAM paths                  +225.7  0      0     0      0      none needed
+==========================  ======  =====  ====  =====  =====  ==========================
+
+"Held" is the worst slack of the class at 1.0 GHz, which is its slack at 909
+ps plus 91 ps, and "need" is what the class lacks of a 20 ps margin at 909 ps.
+The SLVT figure of each class is about 17% of the LVT gate delay on its worst
+path. "Other" for ``sym_ready`` is the output stage's redesign, which takes
+about 100 ps of the 331 ps between the port and the registers.
+
+The sources have ceilings. At 909 ps, 12,658 cells sit on failing paths at
+SS, 11,263 of them LVT. The SLVT cap of 28% of about 58,000 cells, less
+1.0.1's 2,895 SLVT cells, leaves about 13,300, so every LVT cell on a failing
+path can be swapped within the cap. Buffers, upsized cells and copies take
+area inside the fixed outline: 1.0.1's cells take 7,547.8 um2 of the 13,261
+um2 that the core leaves beside the macros and their halos (56.9%), and the
+grade is planned to add at most 600 um2 (61.4%), so that routing keeps
+1.0.1's margins. Retiming is bounded by each loop's summed stage slack at 909
+ps, +537.2 ps over the 9 stages of the PLL loop and +452.1 ps over the 6
+registers of the LMS update loop.
+
+Output stage
+~~~~~~~~~~~~
+
+``sym_ready`` is the one input that passes through logic. It reaches 123
+endpoints (``sym_valid``, the skid count, the offered symbol and both skid
+entries) and arrives 500 ps after the mean clock arrival, so it had 331 ps
+and four to six cells through ``offer_free`` in 1.0.1. The output stage now
+computes both next states of each of these registers from registers and the
+slot arriving from S6, one for a symbol taken (or none offered) and one for a
+symbol held, and ``sym_ready`` selects between them through
+``brx_ready_select``, one 2:1 select in front of each register. Synthesis maps
+each select as a module of its own, so ``sym_ready`` stays the last input of
+the cone, and the flow gives the port its own buffer tree. ``u_output`` is
+placed against the east pins by timing-driven placement. The stage is proven
+equal to the previous one register for register (``scripts/output_equivalence``),
+so the 1.0 GHz block takes it unchanged in function.
+
+Stall
+~~~~~
+
+The stall keeps its one decode from registers and its one root buffer,
+because a registered copy is a second stall stage and a decode copy would need
+copies of the FIFO and skid counts. Its margin comes from the tree below the
+root. The budget from a decode register to a clock gate's enable is
+
+    909 ps - 60 ps - 30 ps - 94 ps = 725 ps,
+
+where the gates are clocked about 60 ps ahead of the flops, 30 ps is the setup
+uncertainty and 94 ps is the ICG enable setup at SS with the 150 ps slew that
+the tree gives it. The kit's view puts that setup between 75 and 113 ps for
+enable slews of 5 to 160 ps, so no slew brings it near 50 ps, and a budget of
+770 ps would be 45 ps short. The worst stall path of 1.0.1 takes 679 ps, so
+it has 46 ps at 909 ps.

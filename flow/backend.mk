@@ -139,6 +139,10 @@ backend-check: $(SIGNED).odb
 	$(MAKE) --no-print-directory backend-run STEP=scan_shift COMMAND="scripts/scan_shift --netlist $(SIGNED).v --work $(CHECK_WORK)/scan_shift" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=xprop COMMAND="scripts/xprop --work $(CHECK_WORK)/xprop" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=xprop_netlist COMMAND="scripts/xprop --netlist $(SIGNED).v --work $(CHECK_WORK)/xprop_netlist" || status=1; \
+	$(MAKE) --no-print-directory backend-run STEP=path_classes \
+	  COMMAND="$(BACKEND_ENV) SLACK_OUT=$(FLOW_DIR)/reports/path_slack_slow.tsv openroad -no_init -exit scripts/path_slack.tcl \
+	    && python3 scripts/path_classes.py $(FLOW_DIR)/reports/path_slack_slow.tsv --sram-least 25 \
+	    | tee $(FLOW_DIR)/reports/path_classes_slow.txt" || status=1; \
 	$(MAKE) --no-print-directory backend-run STEP=check_targets \
 	  COMMAND="$(BACKEND_ENV) openroad -no_init -exit scripts/check_targets" || status=1; \
 	if [ $$status -ne 0 ]; then echo "backend: FAIL, some checks failed, see $(FLOW_DIR)/logs"; fi; \
@@ -158,7 +162,8 @@ backend-check-broken: $(SIGNED).odb
 	  "xprop|scripts/xprop --work build/backend/broken/xprop --skip-core-reset|xprop: FAIL" \
 	  "xprop_netlist|scripts/xprop --netlist $(SIGNED).v --work build/backend/broken/xprop_netlist --skip-core-reset|xprop: FAIL, the bench failed" \
 	  "check_targets|$(BACKEND_ENV) TARGETS_BREAK=slvt openroad -no_init -exit scripts/check_targets|FAIL slvt" \
-	  "check_targets_stall|$(BACKEND_ENV) TARGETS_BREAK=stall_cut openroad -no_init -exit scripts/check_targets|FAIL stall_gates"; do \
+	  "check_targets_stall|$(BACKEND_ENV) TARGETS_BREAK=stall_cut openroad -no_init -exit scripts/check_targets|FAIL stall_gates" \
+	  "path_classes|python3 scripts/path_classes.py $(FLOW_DIR)/reports/path_slack_slow.tsv --sram-least 1000|FAIL sram"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; command=$${rest%|*}; wanted=$${rest##*|}; \
 	  mkdir -p build/backend/broken; log=build/backend/broken/$$name.log; \
 	  echo "backend: $$name on a bad input"; \

@@ -81,13 +81,17 @@ set core_width [expr {double([$core dx]) / $units}]
 set core_height [expr {double([$core dy]) / $units}]
 set utilization [expr {100 * $cell_area / ($core_width * $core_height - $macro_room)}]
 set problems {}
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The outline is fixed for every grade, so a faster grade's utilization is
+# reported beside the 1.0 GHz block's and not held to its band
+set utilization_held [expr {$grade eq "brx"}]
+if {$utilization_held && abs($utilization - $target_utilization) > $utilization_tolerance} {
   lappend problems [format "utilization %.2f%%, wanted %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
 }
 if {$plain_flops} {
   lappend problems "$plain_flops flops are not scan flops"
 }
-verdict utilization $problems [format " (%.2f%% of %.1f um2)" $utilization [expr {$core_width * $core_height - $macro_room}]]
+verdict utilization $problems [format " (%.2f%% of %.1f um2%s)" $utilization [expr {$core_width * $core_height - $macro_room}] \
+  [expr {$utilization_held ? "" : ", reported for $grade, not held to $target_utilization%"}]]
 
 # Outline as frozen, the core at its offset in the die
 set aspect [expr {$core_width / $core_height}]

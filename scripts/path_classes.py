@@ -8,6 +8,7 @@ from collections import defaultdict
 parser = argparse.ArgumentParser(description="Sort the endpoints of scripts/path_slack.tcl into path classes")
 parser.add_argument("slack_file", help="TSV written by scripts/path_slack.tcl")
 parser.add_argument("--need", type=float, default=91.0, help="shortfall to count against, in ps")
+parser.add_argument("--sram-least", type=float, default=None, help="fail if a path through an SRAM has less setup slack, in ps")
 arguments = parser.parse_args()
 
 # Loop stages by the endpoint register, as the pipeline names them
@@ -143,3 +144,14 @@ for name in units:
 slacks = [slack for _, _, slack in rows]
 counts = [sum(1 for slack in slacks if slack < bound) for bound in (0, -30, -60, -need)]
 print(f"{'all':20} {len(slacks):6d} {min(slacks):8.1f} " + " ".join(f"{count:6d}" for count in counts))
+
+# SRAM paths keep a margin beyond the derated typical view
+if arguments.sram_least is not None:
+    print()
+    sram = sorted(classes.get("through an SRAM", []))
+    if not sram:
+        sys.exit("path_classes: FAIL sram, no path through an SRAM")
+    slack, end, start = sram[0]
+    if slack < arguments.sram_least:
+        sys.exit(f"path_classes: FAIL sram, {slack:+.1f} ps on {end} from {start}, at least {arguments.sram_least:+.1f} ps wanted")
+    print(f"path_classes: PASS sram, worst {slack:+.1f} ps on {end} from {start}, at least {arguments.sram_least:+.1f} ps wanted")

@@ -213,6 +213,11 @@ close $handle
 puts "views-check: $design_top.sdc has [llength $commands] commands, [expr {[dict get $counts moved] + [dict get $counts internal]}] of them name pins or cells inside the block"
 puts "views-check: [dict get $counts moved] port budgets moved by the clock insertion ([format %.1f [dict get $insertion core_clk min]] to [format %.1f [dict get $insertion core_clk max]] ps on core_clk), [dict get $counts internal] internal exceptions, [dict get $counts derates] derates and [dict get $counts clock_drivers] clock drivers left out"
 read_sdc $top_sdc
+set sdc_period [get_property [get_clocks core_clk] period]
+if {abs($sdc_period - $core_period) > 0.5} {
+  error "views-check: FAIL, $design_top.sdc clocks core_clk at $sdc_period ps, the grade $grade at $core_period ps"
+}
+puts "views-check: core_clk at $sdc_period ps"
 
 # Check the wanted arcs of the model
 proc arc_roles {from to} {

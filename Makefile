@@ -9,6 +9,7 @@ RTL_UNITS := $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 RTL := $(RTL_PACKAGES) $(RTL_UNITS)
 MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram7_64x256.sv
 BENCH := tb/brx_tb.sv
+SIGNOFF_CONFIG ?= signoff/brx.toml
 
 .PHONY: all test model-test tables cases sim lint signoff-ci early clean
 
@@ -43,9 +44,7 @@ sim: build/sim/Vbrx_tb
 
 signoff-ci:
 	signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
-
-early: build/flow/3_place.odb
-	signoff run signoff/brx.toml --early build/flow/3_place.odb --out build/signoff/early -j $(THREADS)
+	signoff run signoff/brx_1100.toml --only lock,design,bench --out build/signoff/ci_1100 -j $(THREADS)
 
 clean:
 	rm -rf build/sim build/signoff
@@ -54,9 +53,12 @@ clean:
 -include flow/backend.mk
 -include eco/eco.mk
 
+# Sign-off's early checks on the placed database of one grade
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early_$(FLOW_GRADE) -j $(THREADS)
+
 # Speed grades: brx at 1.0 GHz in build/flow, and brx_1100 at 1.1 GHz in
 # build/flow_1100, from the same sources
-SIGNOFF_CONFIG ?= signoff/brx.toml
 # The grade routes on 7 threads, so that both grades side by side (make -j2
 # signoff) take the 15 cores
 GRADE_1100 := FLOW_DIR=build/flow_1100 FLOW_GRADE=brx_1100 CORE_PERIOD_PS=909 BACKEND_THREADS=7 \

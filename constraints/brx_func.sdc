@@ -31,6 +31,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
+# The derate does not scale an SRAM's own 50 ps hold, so its inputs keep
+# 10 ps more hold, a fifth of it
+set sram_clock_pins [get_pins {u_tone_fft.u_fft_ram0.u_ram/clk u_tone_fft.u_fft_ram1.u_ram/clk
+  u_context_store.u_context_ram0.u_ram/clk u_context_store.u_context_ram1.u_ram/clk}]
+set_clock_uncertainty -hold 18 $sram_clock_pins
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
@@ -75,25 +81,27 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_arrival -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
-# Crossings between the clocks
+# Crossings between the clocks. Each is bounded to one core cycle, and at
+# most 1000 ps.
+set crossing_bound [expr {min(1000, $core_period)}]
 
 # The snapshot request reaches ring_clk through a two-flop synchronizer.
 # Bound it to one core cycle, so that the handshake takes the cycles it was
-# designed for.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_request_sync.stage1_reg/D]
+# designed for at either grade.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_request_sync.stage1_reg/D]
 # The request arrives at no fixed phase of ring_clk, so hold does not apply
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_request_sync.stage1_reg/D]
 
 # The acknowledge returns to core_clk through a two-flop synchronizer,
 # bounded to one core cycle like the request
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins *u_acknowledge_sync.stage1_reg/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins *u_acknowledge_sync.stage1_reg/D]
 # The acknowledge arrives at no fixed phase of core_clk, so hold does not apply
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins *u_acknowledge_sync.stage1_reg/D]
 
 # The taken flag reaches ring_clk through its own two-flop synchronizer,
 # bounded like the request. It rises two core cycles ahead of the request's
 # fall, so the ring side sees it by the time it sees the request fall.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_taken_sync.stage1_reg/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_taken_sync.stage1_reg/D]
 # The taken flag arrives at no fixed phase of ring_clk, so hold does not apply
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_taken_sync.stage1_reg/D]
 
@@ -103,7 +111,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_taken_sync.sta
 # acknowledge. Bound their paths into core_clk to one core cycle, well inside
 # the two synchronizer cycles.
 set ring_configuration [get_cells {*u_config.settings*_reg *u_config.g_tap*_reg *u_config.g_pending*_reg}]
-set_max_delay 1000 -ignore_clock_latency -from $ring_configuration -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_configuration -to [get_clocks core_clk]
 # They change only after the falling request has crossed to ring_clk, at
 # least two core cycles after the edge that copies them, so hold does not
 # apply

@@ -193,7 +193,7 @@ foreach command $commands {
     dict incr counts derates
   } elseif {[regexp {^set_driving_cell .*\[get_ports \{(core_clk|ring_clk)\}\]$} $command]} {
     dict incr counts clock_drivers
-  } elseif {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) } $command]
+  } elseif {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_clock_uncertainty) } $command]
       && [regexp {get_cells|get_pins} $command]} {
     dict incr counts internal
   } elseif {[regexp {get_cells|get_pins|get_nets|get_lib_cells|reference_pin} $command]} {

@@ -419,3 +419,150 @@ nothing and back no row.
      - ``make eco-warm-review`` run ``ring-reset``, which replays the
        sequence with and without the ring reset. No test, since the change
        is not built.
+
+Speed grade review
+------------------
+
+The 1.1 GHz grade (plan, section "Speed grade at 1.1 GHz") was reviewed
+twice. G1 to G5 come from the review of the grade's first plan, before any
+measurement. S1 to S9 come from a second review of the specification section,
+read against the requirements and run grade-1100-baseline (release 1.0.1's
+database timed at 909 ps), with each case worked through that database in
+OpenSTA. The section was fixed as the fix column says, and the output stage
+of G1 had been changed just before the second review, which read it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``sym_ready`` passes through ``offer_free`` into ``sym_valid``, the
+       skid count and the skid registers (123 endpoints). At 909 ps with the
+       0.50 ns budget kept, 1.0.1's path misses by 20.8 ps at SS, and no
+       planned source reached it.
+     - high
+     - The output stage computes both next states ahead, and ``sym_ready``
+       drives only the last 2:1 selects (``brx_ready_select``) through its
+       own buffer tree. The stage is proven equal to the previous one.
+     - ``scripts/output_equivalence``; sign-off port timing of
+       ``sym_ready`` at SS on the grade, and ``make views-check`` at the
+       top (run release-1.1).
+   * - G2
+     - An added loop stage as a fallback breaks cycle-exact function: with
+       one more PLL stage the first correction lands a cycle later, every
+       derotated sample after it differs, and the workload case fails bit
+       for bit.
+     - high
+     - No stage is added inside a loop. A loop path that misses stays
+       listed with its best figure and cause.
+     - The locked bench on the grade's netlist with the release cases
+       (sign-off ``bench`` and ``gatesim``).
+   * - G3
+     - Regional copies of the stall are illegal: a registered copy is a
+       second stall stage, a decode copy needs copies of the FIFO and skid
+       counts, and gates fed by a copy are not counted (the share would fall
+       to 84.1%).
+     - medium
+     - One decode and one root buffer. The stall's margin comes from the
+       tree below the root, with a budget of 725 ps at 909 ps.
+     - Stall-to-enable slack at SS in the path class table of
+       ``backend-check``; the gated-flop report, at least 85%.
+   * - G4
+     - "Only the Liberty views change" is false: SLVT swaps and repair change
+       the netlist, GDS, SPEF and scan chains, and the SDC's period changes.
+     - medium
+     - The grade keeps the outline, pins, pin order and macro placement, and
+       hands off the full view set with its own SDC and scan description.
+     - ``make views`` and ``make views-check`` at 909 ps, and ``make
+       views-compare`` against the 1.0 GHz views.
+   * - G5
+     - The sources have ceilings: the SLVT cap, the area that the outline
+       leaves, and each loop's summed stage slack, which retiming cannot
+       raise.
+     - medium
+     - Time 1.0.1 at 909 ps first, and write each class's shortfall as a sum
+       of sources within the ceilings before any change.
+     - Run grade-1100-baseline and the plan's budget table.
+   * - S1
+     - Some reserves move work into stages that already fail. The step
+       shift into S7 adds about four select levels (about 40 ps each) to S7,
+       which keeps 3.5 ps of its budget, and the rounding cannot move into S9,
+       which lies outside the accumulator's loop. An adder level from S5 into
+       S4 costs 37 to 48 ps, and S4 keeps 1 ps. The coefficient accumulators'
+       cause is the step amount's broadcast (77 loads), not the loop
+       (+144.1 ps).
+     - medium
+     - The reserves are costed against the stage that receives the work: the
+       accumulators take copies of the step amount, and the adder trees
+       copies of the products.
+     - The path class table at SS on the grade's final layout, every row at
+       0 ps or more; the bench and loop latencies on any retimed RTL.
+   * - S2
+     - The SRAM inputs' hold at FF has no margin although the view is typical
+       only: the 10% derate scales delays, not the SRAM's 50 ps hold. 1.0.1
+       holds +6.6 ps into ``u_context_ram1`` (``wd_in[82]``) and +9.9 ps into
+       ``u_context_ram0``, under a fifth of the hold.
+     - medium
+     - The SDC gives the four SRAM clock pins 18 ps of hold uncertainty, 10
+       ps more than the rest, in both grades, and the flow repairs to it.
+     - Sign-off hold at FF on both grades (run release-1.1).
+   * - S3
+     - Taking the grade's RTL into the 1.0 GHz block changes a signed-off
+       release: ``make signoff`` no longer rebuilds release 1.0.1, and the
+       views that the top holds are 1.0.1's.
+     - medium
+     - The 1.0 GHz block at this commit is signed off again with its figures
+       beside 1.0.1's, and the grade's views are compared with the views
+       rebuilt from release 1.0.1 as well as with the 1.0 GHz block's.
+     - ``make signoff`` for both grades and ``make views-compare`` against
+       both references (run release-1.1).
+   * - S4
+     - The budget left out two failing classes: the FFT peak gate enable
+       (-4.1 ps) and a context staging register (-1.4 ps, from the context
+       index). The baseline record called every feed-forward failure an FFT
+       product.
+     - low
+     - Both rows added to the budget, and the record corrected.
+     - The path class table at SS on the grade's final layout.
+   * - S5
+     - S1's reserve (table copies) misses its worst path, which starts at
+       the input FIFO head (an INVx1 with 12 loads at a 239 ps slew).
+     - low
+     - The reserve is a copy of the FIFO head.
+     - The path class table at SS on the grade's final layout.
+   * - S6
+     - The crossings' written reason says "one core cycle", which 1,000 ps is
+       not at 909 ps, so an acknowledge could take one cycle more than the
+       handshake counts.
+     - low
+     - The crossings are bounded to one core cycle of either grade (909 ps
+       for the grade, still within the 1.0 ns limit).
+     - Sign-off ``exceptions`` and the ``max_delays_ns`` figure of the grade.
+   * - S7
+     - The hold path from ``sym_ready`` through the new selects has no
+       budget. In 1.0.1 it holds +20.3 ps at FF, and the redesign removes
+       46.4 ps of cells from it.
+     - low
+     - The plan states that the selects are the whole hold path from the
+       port and that sign-off times it at FF on both grades.
+     - Sign-off hold at FF on both grades.
+   * - S8
+     - The grade's utilization is not held to 53% though the requirements
+       relax no target.
+     - low
+     - None. The outline is the fixed quantity of a drop-in grade, and the
+       53% target sized that outline from the 1.0 GHz block, which still
+       meets it. The grade's utilization is reported beside it.
+     - ``flow-check`` and ``check_targets`` on both grades.
+   * - S9
+     - The text overstated three figures: the SLVT column is not 17% of the
+       worst path's LVT delay, the ICG setup range was quoted at a 160 ps
+       clock slew, and ``sym_ready`` had 312 ps available, not 331.
+     - low
+     - Text corrected.
+     - None.

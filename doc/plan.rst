@@ -854,12 +854,19 @@ port budgets                      0.45, 0.50, 1.6 ns  the same
 insertion and skew at SS          350 ps, 80 ps      the same
 SLVT share                        at most 28%        the same
 gated flops (with the stall)      at least 85%       the same
-SRAM paths at SS                  positive           at least 25 ps
+SRAM paths, setup at SS           positive           at least 25 ps
+SRAM inputs, hold at FF           10 ps beyond the   the same
+                                  kit's view
+crossing bound                    1,000 ps           909 ps, one core cycle
 ================================  =================  =====================
 
-The SRAM paths keep 25 ps more at SS because the SRAMs have only a typical
-view. The SDC derates it by 10%, and the real slow access can be about 20%
-longer.
+The SRAMs have only a typical view. The SDC derates its delays by 10%, but
+the real slow access can be about 20% longer, so the grade keeps 25 ps more
+setup on every path through an SRAM at SS. The derate does not scale the
+SRAM's own 50 ps hold either, so the SDC gives the SRAM clock pins 18 ps of
+hold uncertainty, 10 ps more than the rest, in both grades. The crossings are
+bounded to one core cycle, so that the handshake takes the cycles it was
+designed for at either period.
 
 Budget by path class
 ~~~~~~~~~~~~~~~~~~~~
@@ -896,14 +903,16 @@ class                       held    need   SLVT  place  other  reserve
 ==========================  ======  =====  ====  =====  =====  ==========================
 S7 LMS update products      +9.5    101.5  70    35     0      copy of the aligned sample
                                                                 and error (S6 +222.4)
-S8 coefficient accumulators +35.8   75.2   60    20     0      step shift into S7, rounding
-                                                                into S9 (+430.6)
+S8 coefficient accumulators +35.8   75.2   60    20     0      copies of the step amount,
+                                                                one per tap and part
 S6 phase error              +32.4   78.6   60    20     0      sign terms from S5
 S7 loop filter              +43.9   67.1   50    20     0      gain select in S6
 FFT butterfly products      +42.5   68.5   50    20     0      operand copies
-S5 adder trees              +55.8   55.2   40    20     0      first adder level in S4
+S5 adder trees              +55.8   55.2   40    20     0      copies of the products
 S4 tap products             +62.0   49.0   35    15     0      delay-line copies
-S1 derotation products      +79.4   31.6   25    10     0      table copies in S9
+S1 derotation products      +79.4   31.6   25    10     0      copy of the FIFO head
+FFT peak gate enable        +86.9   24.1   20    10     0      copy of the candidate
+context staging register    +89.6   21.4   15    10     0      copy of the context index
 ``sym_ready``               +70.2   40.8   0     0      100    none needed
 stall to gate enables       +137.3  0      0     0      0      tree below the root
 SRAM paths                  +225.7  0      0     0      0      none needed
@@ -911,9 +920,18 @@ SRAM paths                  +225.7  0      0     0      0      none needed
 
 "Held" is the worst slack of the class at 1.0 GHz, which is its slack at 909
 ps plus 91 ps, and "need" is what the class lacks of a 20 ps margin at 909 ps.
-The SLVT figure of each class is about 17% of the LVT gate delay on its worst
-path. "Other" for ``sym_ready`` is the output stage's redesign, which takes
-about 100 ps of the 331 ps between the port and the registers.
+The SLVT figure of each class is a planned share and stays under 17% of the
+LVT gate delay on its worst path, which is 85 to 133 ps for the failing
+classes. "Other" for ``sym_ready`` is the output stage's redesign, which
+takes about 100 ps of the 331 ps that 1.0.1's path takes between the port and
+the registers, against 312 ps available at 909 ps.
+
+A reserve is taken only where the first two sources leave the class
+failing, and it is costed against the stage that receives the work, not
+against the loop. S4 keeps 1 ps of its own budget, so it cannot take an adder
+level from S5. The coefficient accumulators fail on the broadcast of the four
+step amount registers (77 loads each), not on the accumulator's own loop
+(+144.1 ps), so their reserve is copies of the step amount.
 
 The sources have ceilings. At 909 ps, 12,658 cells sit on failing paths at
 SS, 11,263 of them LVT. The SLVT cap of 28% of about 58,000 cells, less
@@ -938,7 +956,9 @@ slot arriving from S6, one for a symbol taken (or none offered) and one for a
 symbol held, and ``sym_ready`` selects between them through
 ``brx_ready_select``, one 2:1 select in front of each register. Synthesis maps
 each select as a module of its own, so ``sym_ready`` stays the last input of
-the cone, and the flow gives the port its own buffer tree. ``u_output`` is
+the cone, and the flow gives the port its own buffer tree. The selects are
+also the whole hold path from the port, whose minimum input delay is 0, and
+sign-off times that hold at FF on both grades. ``u_output`` is
 placed against the east pins by timing-driven placement. The stage is proven
 equal to the previous one register for register (``scripts/output_equivalence``),
 so the 1.0 GHz block takes it unchanged in function.
@@ -955,7 +975,7 @@ root. The budget from a decode register to a clock gate's enable is
 
 where the gates are clocked about 60 ps ahead of the flops, 30 ps is the setup
 uncertainty and 94 ps is the ICG enable setup at SS with the 150 ps slew that
-the tree gives it. The kit's view puts that setup between 75 and 113 ps for
-enable slews of 5 to 160 ps, so no slew brings it near 50 ps, and a budget of
-770 ps would be 45 ps short. The worst stall path of 1.0.1 takes 679 ps, so
+the tree gives it. At the gates' 20 ps clock slew the kit's view puts that
+setup between 78 and 95 ps for any enable slew, so no slew brings it near
+50 ps, and a budget of 770 ps would be 45 ps short. The worst stall path of 1.0.1 takes 679 ps, so
 it has 46 ps at 909 ps.

@@ -81,8 +81,9 @@ crossings (1.0 ns bound)               644    +464.2   0     0      0      0
 No endpoint is below -91 ps, so no class needs more than the 91 ps that the
 period takes away, and the failing classes need between 4 and 82 ps. The
 feed-forward failures are the FFT butterfly products (``u_tone_fft``, -48.5
-ps), and the one failing gate enable is the FFT peak gate, from the peak
-search's candidate register, not from the stall.
+ps) and one context staging register (``u_context_store.g_stage[0]``, -1.4
+ps, from the burst's context index). The one failing gate enable is the FFT
+peak gate, from the peak search's candidate register, not from the stall.
 
 Loops
 -----

@@ -78,6 +78,26 @@ foreach net $tree {
 }
 puts "eco: [llength $over] of [llength $tree] scan_en nets to split"
 
+# Split the other signal nets the same way where a load comes within 6% of
+# the 320 ps limit. The route stage repairs slew on global-route
+# parasitics, and a 45-load broadcast of the step amount then read 321 ps at
+# FF once routed.
+set split_signal_slew_ps 300.0
+set signal_over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 8} continue
+  if {[lsearch -exact $tree $net] >= 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} continue
+  set slew [worst_load_slew $net]
+  if {$slew > $split_signal_slew_ps} {
+    lappend signal_over $net
+    puts [format "eco: %s has %.1f ps at a load, over %.0f ps" [$net getName] $slew $split_signal_slew_ps]
+  }
+}
+puts "eco: [llength $signal_over] other signal nets to split"
+set over [concat $over $signal_over]
+
 # Edit under incremental global routing
 remove_fillers
 global_route -start_incremental
@@ -129,7 +149,7 @@ foreach net $over {
     incr index
   }
 }
-puts "eco: [llength $over] scan_en nets split, $added buffers added"
+puts "eco: [llength $over] nets split, $added buffers added"
 
 # Repair what the extracted timing leaves within its margins, with scan_en
 # held again as in func. The margins are smaller than the route stage's,

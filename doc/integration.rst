@@ -2,12 +2,34 @@ Integration notes
 =================
 
 ``brx`` is one flat ASAP7 block, top module ``brx_engine``, that you place in
-a top as a hard macro. It runs its core on ``core_clk`` at 1.0 GHz and its
+a top as a hard macro. It runs its core on ``core_clk`` and its
 configuration ring on ``ring_clk`` at 250 MHz, asynchronous to each other.
-Every figure below names the run that made it, and ``runs/`` holds the
-record of that run. ``make views`` writes the hand-off views from the
-signed-off layout into ``build/flow/views``, and ``make views-check`` reads
-them back under a one-instance top.
+It comes in two speed grades, built from the same sources: ``brx`` with
+``core_clk`` at 1.0 GHz and ``brx_1100`` at 1.1 GHz (909 ps). The grades have
+the same outline, pins and pin order, so you can place either in the same
+spot of the same floorplan. Every figure below names the run that made it,
+and ``runs/`` holds the record of that run. ``make views`` writes the hand-off
+views of the 1.0 GHz block from its signed-off layout into
+``build/flow/views``, ``make grade-1100 TARGET=views`` those of the grade into
+``build/flow_1100/views``, and ``make views-check`` reads them back under a
+one-instance top.
+
+Choosing a grade
+----------------
+
+The grade changes the netlist, the layout and the timing inside the block,
+not its footprint. Take the whole view set of the grade that you place: its
+GDS, LEF, Liberty models, netlist, SPEF, integration SDC and scan chain order
+all differ from the 1.0 GHz block's, because SLVT swaps and timing repair
+changed cells and chains. With the grade, the top's whole ``core_clk``
+domain moves to 909 ps, the burst store and the demapper included, since the
+ports are registered on ``core_clk`` at both ends. The port budgets stay in
+nanoseconds (0.45 ns for ``burst_*``, 0.50 ns for ``sym_*`` and the test
+ports, 1.6 ns for ``ring_*``), so the neighbours' paths keep the same time
+while the period shrinks. ``make views-compare`` found the grade's outline,
+every pin's name, direction, layer and shape, and the pin order equal to the
+1.0 GHz block's in release 1.1, and equal to the views rebuilt from release
+1.0.1's commit too.
 
 Views
 -----
@@ -93,21 +115,27 @@ those pins, so add the block's clock insertion (the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path``) to each budget, as
 ``scripts/read_views.tcl`` does.
 
-``make views-check`` read the views of release 1.0.1 back under a
-one-instance top (``scripts/read_views.tcl``), with the budgets moved by the
-models' insertion (159.7 to 213.0 ps at SS, 111.1 to 146.3 ps at FF).
+``make views-check`` read the views of release 1.1 back under a one-instance
+top (``scripts/read_views.tcl``), one corner a session, with the budgets moved
+by the models' insertion (112.3 to 155.2 ps for the 1.0 GHz block and 107.4
+to 148.1 ps for the grade, from SS to FF). It checks that the grade's
+integration SDC clocks ``core_clk`` at 909 ps.
 
-=======  ==============  =================  =================  =============  =============
-corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup    worst hold
-         clock to out    setup              hold               slack at top   slack at top
-=======  ==============  =================  =================  =============  =============
-SS       371.8 ps        -43.1 ps           74.9 ps            91.1 ps        19.2 ps
-TT       274.1 ps        -46.0 ps           72.8 ps            186.8 ps       15.6 ps
-FF       218.2 ps        -46.1 ps           69.6 ps            224.2 ps       11.6 ps
-=======  ==============  =================  =================  =============  =============
+=======  =======  ==============  =================  =================  ========================  ================
+grade    corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup at top        worst hold
+                  clock to out    setup              hold                                         at top
+=======  =======  ==============  =================  =================  ========================  ================
+1.0 GHz  SS       440.2 ps        -69.3 ps           100.7 ps           98.8 ps, ``sym_ready``    16.5 ps
+1.0 GHz  TT       327.0 ps        -64.4 ps           90.9 ps            204.4 ps, ``sym_ready``   15.3 ps
+1.0 GHz  FF       262.0 ps        -60.6 ps           83.8 ps            260.0 ps, ``sym_ready``   11.9 ps
+1.1 GHz  SS       393.7 ps        -56.3 ps           88.7 ps            38.8 ps, ``scan_out``     22.7 ps
+1.1 GHz  TT       296.0 ps        -56.7 ps           83.3 ps            132.8 ps, ``scan_out``    13.3 ps
+1.1 GHz  FF       239.9 ps        -54.8 ps           78.6 ps            183.2 ps, ``scan_out``    10.1 ps
+=======  =======  ==============  =================  =================  ========================  ================
 
-The worst setup at the top ends at ``sym_ready`` and the worst hold at
-``scan_in[14]`` at SS and ``scan_in[11]`` at TT and FF.
+The worst hold at the top ends at a ``scan_in`` port in both grades. In the
+grade, ``sym_ready`` no longer sets the worst setup at the top, since its
+output stage selects on it last.
 
 A negative setup means that the data may arrive after the clock edge at the
 block's pin. The figures at SS and FF for paths through an SRAM are
@@ -117,18 +145,28 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and drives a buffered tree on M4 to
-M7, with every clock gate next to its flops. In release 1.0.1, sign-off read
-the mean clock arrival at the port registers as 215.8 ps at SS, 166.2 ps at
-TT and 138.6 ps at FF, with 37.3 ps of skew at SS and 20.0 ps among the port
-registers. Over every flop, clock gate and SRAM clock pin, the arrival at SS
-spreads from 193.6 to 253.8 ps (the project's clock report). Balance the
-top's tree to the block's insertion, and leave the block's spread in your
-skew budget.
+M7, with every clock gate next to its flops. In release 1.1, sign-off read
+these arrivals and skews, and the project's clock report the spread of the
+arrival at SS over every flop, clock gate and SRAM clock pin:
+
+=======================================  ===================  ===================
+figure                                   1.0 GHz              1.1 GHz grade
+=======================================  ===================  ===================
+mean arrival at port registers, SS       216.2 ps             208.4 ps
+mean arrival at port registers, TT       166.4 ps             162.2 ps
+mean arrival at port registers, FF       138.7 ps             137.4 ps
+register skew at SS                      53.2 ps              54.0 ps
+skew among the port registers            15.4 ps              29.1 ps
+arrival spread at SS                     196.1 to 268.7 ps   176.9 to 253.3 ps
+=======================================  ===================  ===================
+
+Balance the top's tree to the insertion of the grade that you place, and
+leave its spread in your skew budget.
 
 ``ring_clk`` is asynchronous to ``core_clk``. The block carries its own
 crossing: a four-phase request and acknowledge with ``taken``, each through a
-two-flop synchronizer, bounded to one ``core_clk`` cycle by
-``set_max_delay``. You need no constraint between the two clocks at the top
+two-flop synchronizer, bounded to one ``core_clk`` cycle of the grade (1,000
+or 909 ps) by ``set_max_delay``. You need no constraint between the two clocks at the top
 beyond treating them as asynchronous.
 
 Resets
@@ -160,7 +198,7 @@ Scan
 
 The block has 16 scan chains of scan flops (``SDFH``), stitched by placement.
 Chains 0 to 14 hold the ``core_clk`` flops, 257 or 258 each, and chain 15
-holds the 363 ``ring_clk`` flops (release 1.0.1). ``scan_in[15]`` and ``scan_out[15]`` count
+holds the 363 ``ring_clk`` flops (release 1.1, both grades). ``scan_in[15]`` and ``scan_out[15]`` count
 from ``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
 In function ``scan_en`` must be held low, and the block is timed with it at 0.
 Every clock gate takes ``scan_en`` on its test enable, so shift clocks every
@@ -174,18 +212,19 @@ The block's supply pins are its M7 straps (0.544 um wide every 10.8 um),
 M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
-counted in the block's power and drop. In release 1.0.1, sign-off read a
-static drop of 1.12% on ``VDD`` and 1.04% on ``VSS`` with the M7 straps fed
-at 80 points, and 41.7 mW at TT on the workload run, 23.3 mW of it in the
-SRAMs. Leave the rest of the 3% budget to the levels above.
+counted in the block's power and drop. In release 1.1, sign-off read a
+static drop of 1.12% on ``VDD`` and 1.04% on ``VSS`` for the 1.0 GHz block
+and 1.19% and 1.10% for the grade, with the M7 straps fed at 80 points, and
+41.6 mW and 45.1 mW at TT on the workload run, 23.3 mW and 24.3 mW of it in
+the SRAMs. Leave the rest of the 3% budget to the levels above.
 
 Hold margin for flat timing
 ---------------------------
 
-In release 1.0.1, sign-off read the block's worst hold slack as +17.5 ps at SS,
-+14.3 ps at TT and +6.6 ps at FF. At FF the worst path runs from a context
-stage flop to the write data of a context RAM, so it rests on the SRAM's
-typical view. Flat timing of a top with the block's netlist and SPEF has read hold
+In release 1.1, sign-off read the worst hold slack as +12.8 ps at SS, +12.5 ps
+at TT and +8.2 ps at FF for the 1.0 GHz block, and +24.5, +13.9 and +9.9 ps
+for the grade. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
+because the SRAMs have a typical view only. Flat timing of a top with the block's netlist and SPEF has read hold
 inside a block a few picoseconds worse than the block timed alone, so keep
 the block's own hold margin in mind when you time the top flat.
 
@@ -202,7 +241,9 @@ DRC coverage
 ------------
 
 Sign-off's DRC judges a draw of 40 of the die's 198 windows of 10 um. On the
-release 1.0.1 layout, the release run's draw and 13 seeded draws judged every
+release 1.1 layouts, each grade's draw judged 40 windows with no judged
+marker, and the seeded draws below were not repeated. On the release 1.0.1
+layout, the release run's draw and 13 seeded draws judged every
 window that sign-off draws, 153 in all, with no judged marker. The 45
 windows over the four SRAMs are never drawn, since the SRAMs have no layout.
 Release 1.0 had one V1.S.2 marker at a clock gate, which release 1.0.1 has

@@ -30,4 +30,6 @@ grade-1100-baseline  timing only     -81.5   -12,150 +6.6     -         -    -  
 grade-1100-0         global route    +6.6    0       +11.5    0         -    7,133     `Grade closure <grade_1100_closure.rst>`_
 grade-1100-1         sign-off        +18.5   0       +9.9     0         0    7,150     `Grade closure <grade_1100_closure.rst>`_
 brx-1000-1           sign-off        +25.5   0       +8.4     0         0    7,004     `Grade closure <grade_1100_closure.rst>`_
+release 1.1, brx     sign-off        +27.2   0       +8.2     0         0    7,004     `Release 1.1 <release_1_1.rst>`_
+release 1.1, grade   sign-off        +18.3   0       +9.9     0         0    7,150     `Release 1.1 <release_1_1.rst>`_
 ===================  ==============  ======  ======  =======  ========  ===  ========  ====================================

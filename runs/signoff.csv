@@ -3,16 +3,33 @@ brx,bench_acquisition_hold_cycles,1093
 brx,bench_cycles,163258
 brx,bench_payload_symbol_errors,0
 brx,bench_payload_symbols_per_cycle,1
-brx,cell_area_um2,7547.76
+brx,cell_area_um2,7577.42
 brx,core_area_um2,18106.7
 brx,die_area_um2,18708.8
 brx,excepted_endpoints,1148
 brx,exceptions,18
-brx,hold_slack_ns,0.006636
+brx,hold_slack_ns,0.008209
 brx,max_delays_ns,1
 brx,period_ns,1
-brx,power_mw,41.652
-brx,setup_slack_ns,0.00947
-brx,synth_cells,52799
-brx,timed_endpoints,18404
-brx,wire_length_um,256390
+brx,power_mw,41.6205
+brx,setup_slack_ns,0.027185
+brx,synth_cells,53204
+brx,timed_endpoints,18416
+brx,wire_length_um,255924
+brx_1100,bench_acquisition_hold_cycles,1093
+brx_1100,bench_cycles,163231
+brx_1100,bench_payload_symbol_errors,0
+brx_1100,bench_payload_symbols_per_cycle,1
+brx_1100,cell_area_um2,7748.18
+brx_1100,core_area_um2,18106.7
+brx_1100,die_area_um2,18708.8
+brx_1100,excepted_endpoints,1148
+brx_1100,exceptions,18
+brx_1100,hold_slack_ns,0.009872
+brx_1100,max_delays_ns,1.909
+brx_1100,period_ns,0.909
+brx_1100,power_mw,45.1477
+brx_1100,setup_slack_ns,0.018343
+brx_1100,synth_cells,53204
+brx_1100,timed_endpoints,18392
+brx_1100,wire_length_um,257262

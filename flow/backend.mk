@@ -58,7 +58,7 @@ $(SIGNED).gds: $(SIGNED).odb flow/stream_gds.py
 # Liberty timing model per corner (each written in a session of its own),
 # netlist, SPEF, the integration SDC and a README
 VIEWS := $(FLOW_DIR)/views
-VIEW_FILES := brx_engine.gds brx_engine.lef brx_engine_pins.txt brx_engine_slow.lib \
+VIEW_FILES := brx_engine.gds brx_engine.lef brx_engine_pins.txt brx_engine_scan.txt brx_engine_slow.lib \
   brx_engine_typical.lib brx_engine_fast.lib brx_engine.v brx_engine.spef brx_engine.sdc \
   brx_engine_model.sdc README.txt
 views: $(VIEWS)/brx_engine.gds

@@ -63,6 +63,56 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/brx_engine.lef
   puts "views: wrote $view_dir/brx_engine.lef"
 
+  # Write the scan chains in shift order, traced from each scan_in port
+  # through buffers to SI and from QN to the next SI or the scan_out port
+  set block [ord::get_db_block]
+  set scan_file $view_dir/${design_top}_scan.txt
+  set handle [open $scan_file w]
+  puts $handle "# chain position flop, from scan_in to scan_out; SDFH flops pass QN, so every stage inverts"
+  set scan_flops 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    set ended 0
+    while {!$ended} {
+      set next ""
+      set pending [list $net]
+      while {$next eq "" && [llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            set ended 1
+          }
+        }
+        foreach term [$current getITerms] {
+          if {![$term isInputSignal]} continue
+          set inst [$term getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      if {$next eq ""} break
+      puts $handle [format "%-3d %4d %s" $chain $position [$next getName]]
+      incr position
+      incr scan_flops
+      set net [[$next findITerm QN] getNet]
+    }
+    if {!$ended || $position == 0} {
+      error "views: scan chain $chain does not reach scan_out\[$chain\] from scan_in\[$chain\]"
+    }
+  }
+  close $handle
+  puts "views: wrote $scan_file, $scan_chain_count chains, $scan_flops flops"
+
   # Write the pin order, edge by edge
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -125,6 +175,7 @@ if {$corner eq "slow"} {
 brx_engine.gds           layout
 brx_engine.lef           abstract LEF, pins and blockages
 brx_engine_pins.txt      pin order by edge, with layer and centre in um
+brx_engine_scan.txt      scan chains in shift order, flop by flop
 brx_engine_slow.lib      timing model at SS
 brx_engine_typical.lib   timing model at TT
 brx_engine_fast.lib      timing model at FF

@@ -40,6 +40,7 @@ file                        contents
 ``brx_engine.gds``          layout, cells and SRAMs merged
 ``brx_engine.lef``          abstract, with pins and blockages up to M7
 ``brx_engine_pins.txt``     pin order by edge, with layer and centre
+``brx_engine_scan.txt``     scan chains in shift order, flop by flop
 ``brx_engine_slow.lib``     timing model at SS
 ``brx_engine_typical.lib``  timing model at TT
 ``brx_engine_fast.lib``     timing model at FF

@@ -124,7 +124,12 @@ path left them with room. They cost leakage (0.66 mW at TT against
 Views
 -----
 
-Both view sets were written and read back under a one-instance top at SS,
+The views of the release run had no scan description. Commit 15c977c adds
+it (``brx_engine_scan.txt``, every chain flop by flop, traced on the final
+database), and on the same clone, advanced to that commit with the layouts
+untouched, ``make views`` wrote 16 chains of 4,222 flops for each grade and
+``make views-check`` and ``make views-compare`` passed again with the same
+figures. Both view sets were written and read back under a one-instance top at SS,
 TT and FF (``make views-check``), the grade's with its SDC clocking
 ``core_clk`` at 909 ps. At SS the worst setup at the top is 98.8 ps
 (``sym_ready``) for the 1.0 GHz block and 38.8 ps (``scan_out[13]``) for the

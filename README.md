@@ -165,7 +165,7 @@ the grade into `build/flow_1100`. Any flow target runs for the grade as
 | `make flow-ci` | placement, the floorplan and scan check, and the checks on damaged copies |
 | `make early` | sign-off's early checks on the placed database |
 | `make cts`, `make route`, `make final`, `make eco`, `make gds` | the back end's stages into `build/flow`; `make gds` streams the ECO stage's layout |
-| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, pin order, Liberty timing models at SS, TT and FF (one session each), netlist, SPEF, integration SDC, a note of what is estimated |
+| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, pin order, scan chains, Liberty timing models at SS, TT and FF (one session each), netlist, SPEF, integration SDC, a note of what is estimated |
 | `make views-check` | reads the LEF and each Liberty model back under a one-instance top and times it against the integration SDC |
 | `make views-compare` | holds the grade's outline, pins and pin order to the 1.0 GHz block's views (`VIEWS_REFERENCE` names another folder); `make views-compare-broken` moves a pin, where it must fail |
 | `make signoff` | rebuilds both grades to GDS, runs the whole sign-off of each with `--record`, then `make backend-check` of each; `make -j2 signoff THREADS=4` runs them side by side |

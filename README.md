@@ -25,7 +25,9 @@ clean clone of that commit, `make -j2 signoff THREADS=4` ended in SIGNOFF
 PASS for `brx` and for `brx_1100`, with every own check of `make
 backend-check` passing on both layouts, and `signoff run ... --release` passed
 for both. The record is `runs/release_1_1.rst`, and every figure below comes
-from that run unless the table names another.
+from that run unless the table names another. The commits after 41e02c9 add
+the records and, at 15c977c, a scan description to the views, which changes
+no layout; the views were rebuilt with it on the release clone.
 
 The grade was specified from a measurement of release 1.0.1 at 909 ps
 (`runs/grade_1100_baseline.rst`): it missed setup at SS by up to 81.5 ps on

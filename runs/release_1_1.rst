@@ -17,6 +17,8 @@ step                                       ``brx``, 1.0 GHz          ``brx_1100`
 ``make signoff``, sign-off with --record   SIGNOFF PASS, 27 checks   SIGNOFF PASS, 27 checks
 ``make backend-check``                     every own check passes    every own check passes
 ``signoff run ... --release``              SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks
+``make backend-check-broken``              every check fails on its  every check fails on its
+                                           damaged input             damaged input
 =========================================  ========================  ========================
 
 The clone had no lock folder beside it during ``make signoff``, so its lock

@@ -150,9 +150,10 @@ tool's lock, design, bench, coverage and mutant checks on the 1.0 GHz block,
 and its lock, design and bench checks on the 1.1 GHz grade. `.ci/run` installs
 the Python packages, runs it, takes the 1.0 GHz block through placement with
 its own checks (`make flow-ci`) and runs `signoff run --early` on the placed
-database (`make early`), and then takes the grade through placement, its
-floorplan check and its early sign-off (`make grade-1100 TARGET=flow-check`
-and `TARGET=early`).
+database (`make early`). The grade's placement, floorplan check and early
+sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
+CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
+threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as

@@ -154,7 +154,8 @@ backend-run:
 
 # Each check must fail on a bad input: a clock limit below the measured
 # figure, a netlist copy with one scan connection cut, an RTL and a
-# netlist run without the core reset, and a layout copy over the SLVT share
+# netlist run without the core reset, a layout copy over the SLVT share,
+# and a views session with scan_out[3] cut from its chain
 backend-check-broken: $(SIGNED).odb
 	@for case in \
 	  "clock_report|$(BACKEND_ENV) CLOCK_SKEW_PS=1 CLOCK_REPORT=build/backend/broken/clock_slow.txt openroad -no_init -exit scripts/clock_report.tcl|FAIL core_clk skew" \
@@ -163,7 +164,8 @@ backend-check-broken: $(SIGNED).odb
 	  "xprop_netlist|scripts/xprop --netlist $(SIGNED).v --work build/backend/broken/xprop_netlist --skip-core-reset|xprop: FAIL, the bench failed" \
 	  "check_targets|$(BACKEND_ENV) TARGETS_BREAK=slvt openroad -no_init -exit scripts/check_targets|FAIL slvt" \
 	  "check_targets_stall|$(BACKEND_ENV) TARGETS_BREAK=stall_cut openroad -no_init -exit scripts/check_targets|FAIL stall_gates" \
-	  "path_classes|python3 scripts/path_classes.py $(FLOW_DIR)/reports/path_slack_slow.tsv --sram-least 1000|FAIL sram"; do \
+	  "path_classes|python3 scripts/path_classes.py $(FLOW_DIR)/reports/path_slack_slow.tsv --sram-least 1000|FAIL sram" \
+	  "views_scan|$(BACKEND_ENV) VIEW_CORNER=slow VIEWS_BREAK=scan_chain VIEWS_OUT=build/backend/broken/views openroad -no_init -exit flow/views.tcl|scan chain 3 does not reach"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; command=$${rest%|*}; wanted=$${rest##*|}; \
 	  mkdir -p build/backend/broken; log=build/backend/broken/$$name.log; \
 	  echo "backend: $$name on a bad input"; \

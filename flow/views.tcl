@@ -18,6 +18,9 @@ if {![dict exists $tags $corner]} {
 }
 set tag [dict get $tags $corner]
 set view_dir $flow_dir/views
+if {[info exists ::env(VIEWS_OUT)]} {
+  set view_dir $::env(VIEWS_OUT)
+}
 file mkdir $view_dir
 
 suppress_message STA 1212
@@ -67,6 +70,13 @@ if {$corner eq "slow"} {
   # through buffers to SI and from QN to the next SI or the scan_out port
   set block [ord::get_db_block]
   set scan_file $view_dir/${design_top}_scan.txt
+
+  # VIEWS_BREAK=scan_chain cuts scan_out[3] from its chain in this session,
+  # on which the trace must fail
+  if {[info exists ::env(VIEWS_BREAK)] && $::env(VIEWS_BREAK) eq "scan_chain"} {
+    [$block findBTerm "scan_out\[3\]"] disconnect
+    puts "views: scan_out\[3\] cut from its chain on purpose"
+  }
   set handle [open $scan_file w]
   puts $handle "# chain position flop, from scan_in to scan_out; SDFH flops pass QN, so every stage inverts"
   set scan_flops 0

@@ -844,21 +844,21 @@ they are set in nanoseconds by the neighbours' paths. The outline stays
 fixed, so the grade's utilization is a result and is reported beside the
 1.0 GHz block's 52.48%, not held to 53%.
 
-================================  =================  =====================
-target                            1.0 GHz block      1.1 GHz grade
-================================  =================  =====================
-``core_clk`` period at SS         1,000 ps           909 ps
+================================  ===================  =====================
+target                            1.0 GHz block        1.1 GHz grade
+================================  ===================  =====================
+``core_clk`` period at SS         1,000 ps             909 ps
 ``ring_clk``, shift, crossings    4 ns, 10 ns, 1.0 ns  the same
-uncertainty, setup and hold       30 ps and 8 ps     the same
-port budgets                      0.45, 0.50, 1.6 ns  the same
-insertion and skew at SS          350 ps, 80 ps      the same
-SLVT share                        at most 28%        the same
-gated flops (with the stall)      at least 85%       the same
-SRAM paths, setup at SS           positive           at least 25 ps
-SRAM inputs, hold at FF           10 ps beyond the   the same
+uncertainty, setup and hold       30 ps and 8 ps       the same
+port budgets                      0.45, 0.50, 1.6 ns   the same
+insertion and skew at SS          350 ps, 80 ps        the same
+SLVT share                        at most 28%          the same
+gated flops (with the stall)      at least 85%         the same
+SRAM paths, setup at SS           positive             at least 25 ps
+SRAM inputs, hold at FF           10 ps beyond the     the same
                                   kit's view
-crossing bound                    1,000 ps           909 ps, one core cycle
-================================  =================  =====================
+crossing bound                    1,000 ps             909 ps, one core cycle
+================================  ===================  =====================
 
 The SRAMs have only a typical view. The SDC derates its delays by 10%, but
 the real slow access can be about 20% longer, so the grade keeps 25 ps more
@@ -898,25 +898,25 @@ is retiming without new latency. Each row needs its shortfall at 909 ps and a
 20 ps margin, the setup margin to which the route stage repairs on
 global-route parasitics.
 
-==========================  ======  =====  ====  =====  =====  ==========================
-class                       held    need   SLVT  place  other  reserve
-==========================  ======  =====  ====  =====  =====  ==========================
-S7 LMS update products      +9.5    101.5  70    35     0      copy of the aligned sample
-                                                                and error (S6 +222.4)
-S8 coefficient accumulators +35.8   75.2   60    20     0      copies of the step amount,
-                                                                one per tap and part
-S6 phase error              +32.4   78.6   60    20     0      sign terms from S5
-S7 loop filter              +43.9   67.1   50    20     0      gain select in S6
-FFT butterfly products      +42.5   68.5   50    20     0      operand copies
-S5 adder trees              +55.8   55.2   40    20     0      copies of the products
-S4 tap products             +62.0   49.0   35    15     0      delay-line copies
-S1 derotation products      +79.4   31.6   25    10     0      copy of the FIFO head
-FFT peak gate enable        +86.9   24.1   20    10     0      copy of the candidate
-context staging register    +89.6   21.4   15    10     0      copy of the context index
-``sym_ready``               +70.2   40.8   0     0      100    none needed
-stall to gate enables       +137.3  0      0     0      0      tree below the root
-SRAM paths                  +225.7  0      0     0      0      none needed
-==========================  ======  =====  ====  =====  =====  ==========================
+============================  ======  =====  ====  =====  =====  ==========================
+class                         held    need   SLVT  place  other  reserve
+============================  ======  =====  ====  =====  =====  ==========================
+S7 LMS update products        +9.5    101.5  70    35     0      copy of the aligned sample
+                                                                  and error (S6 +222.4)
+S8 coefficient accumulators   +35.8   75.2   60    20     0      copies of the step amount,
+                                                                  one per tap and part
+S6 phase error                +32.4   78.6   60    20     0      sign terms from S5
+S7 loop filter                +43.9   67.1   50    20     0      gain select in S6
+FFT butterfly products        +42.5   68.5   50    20     0      operand copies
+S5 adder trees                +55.8   55.2   40    20     0      copies of the products
+S4 tap products               +62.0   49.0   35    15     0      delay-line copies
+S1 derotation products        +79.4   31.6   25    10     0      copy of the FIFO head
+FFT peak gate enable          +86.9   24.1   20    10     0      copy of the candidate
+context staging register      +89.6   21.4   15    10     0      copy of the context index
+``sym_ready``                 +70.2   40.8   0     0      100    none needed
+stall to gate enables         +137.3  0      0     0      0      tree below the root
+SRAM paths                    +225.7  0      0     0      0      none needed
+============================  ======  =====  ====  =====  =====  ==========================
 
 "Held" is the worst slack of the class at 1.0 GHz, which is its slack at 909
 ps plus 91 ps, and "need" is what the class lacks of a 20 ps margin at 909 ps.
@@ -979,3 +979,167 @@ the tree gives it. At the gates' 20 ps clock slew the kit's view puts that
 setup between 78 and 95 ps for any enable slew, so no slew brings it near
 50 ps, and a budget of 770 ps would be 45 ps short. The worst stall path of 1.0.1 takes 679 ps, so
 it has 46 ps at 909 ps.
+Power and area recovery
+-----------------------
+
+Release 1.2 takes power and area out of both grades without changing the
+function, the outline, the pins or any limit. It stays cycle exact to release
+1.1 under the locked testbench, with the PLL loop at 9 cycles and the LMS loop
+at 7, and keeps each grade's die, pin positions, layers, pin order and macro
+placement, so that it drops in where release 1.1 stood. No period, margin or
+uncertainty is given away: the SRAM clock pins keep 18 ps of hold uncertainty,
+the route stage repairs to its 20 ps setup margin, and the flow's hold margins
+stay as they are. Every figure below is at TT on the sign-off workload, whose
+mix and power are measured in run power-baseline, and every SRAM figure is an
+estimate from the kit's abstract SRAM view.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of release 1.1's 41.62 mW at 1.0 GHz (45.15 mW in the grade), 12.00 mW is the
+limits' fixed SRAM power and 10.76 mW (11.82 mW) is the SRAM clock pins. The
+kit's SRAM view charges 1.345 pJ on each clock edge with no condition on
+``ce_in``, and the four clock pins hang on leaf nets without a gate, so they
+draw that power in every cycle. The FFT RAMs are enabled in 33.93% and 30.11%
+of the workload's cycles and the context RAMs in 0.06%. The datapath's logic
+and registers take 14.87 mW (17.07 mW), the clock tree and gates 3.47 mW
+(3.73 mW), and the standard cells leak 0.09 mW (0.14 mW), 57% of it in the
+grade's SLVT cells.
+
+Sources
+~~~~~~~
+
+Each source is costed from the baseline, with the ceiling that the limits and
+margins leave it. A source that is dropped says why.
+
+SRAM clock gates
+  Each SRAM wrapper puts a ``brx_clock_gate`` in front of its macro's clock,
+  enabled by the wrapper's own ``enable`` (the macro's ``ce_in``) and by
+  ``scan_en`` on the test enable, like every other gate. The macro ignores an
+  edge while ``ce_in`` is low, in the kit's model and in the bench's, and
+  ``ce_in`` stays connected, so the function is unchanged. A macro then draws
+  its clock energy only in enabled cycles, which saves
+  2 x 1.345 pJ x f x (1 - share) a macro, 9.03 mW at 1.0 GHz and 9.93 mW in
+  the grade, less the four gates' own power (about 0.02 mW). In the payload
+  window, where no SRAM is enabled, it saves the whole 10.76 mW (11.82 mW).
+  The macro stays the same SRAM, so the limits' fixed 12 mW stays.
+
+  The enable is the stall-qualified SRAM enable, so it is costed against the
+  stall budget of 725 ps at 909 ps (816 ps at 1.0 GHz). On a trial of the
+  1.0 GHz block after the clock tree stage, the worst path from a decode
+  register to an SRAM gate's enable took 546 ps and kept 290 ps of setup at SS,
+  so the grade keeps about 200 ps. The gate is clocked like every other gate,
+  and the macro's clock pin then trails it by the gate's delay, as the gated
+  flops do, so the insertion and the skew over flops, gates and SRAM pins take
+  no new extreme. The cost is the SRAM input hold: in release 1.1 the macro
+  pins sat on leaf nets, a gate delay ahead of the flops that launch into them,
+  and that lead covered part of the macros' 50 ps hold. With the gate it is
+  gone, and the trial's clock tree stage inserted 2,111 hold buffers against
+  1,581, about 530 more (about 40 um2 and 0.06 mW). Hanging the gate a level
+  higher in the tree would keep the lead, but would put its clock pin about
+  30 ps ahead of the other gates', against a grade skew of 76.4 ps of 80, so
+  the hold buffers are taken instead.
+
+Threshold recovery
+  After the ECO stage's repairs, each SLVT cell goes back to its LVT twin
+  where every path through it keeps the route stage's 20 ps setup margin at SS
+  (``flow/vt_recovery.tcl``). The twins have the same footprint and the same
+  pin shapes in the kit's LEF, so the cell stays in place and its wires stand,
+  and an LVT cell is slower, so hold at FF can only gain. Swaps are judged in
+  batches from the most slack down, and a swapped cell whose paths fell under
+  the margin goes back. Run on release 1.1's databases (on the flow's own
+  extraction), it returned 2,387 of the 1.0 GHz block's 2,650 SLVT cells and
+  5,165 of the grade's 7,746, in 4 and 9 minutes. The 1.0 GHz block's worst
+  setup at SS fell from +27.2 to +20.0 ps, the grade's stayed at +18.3 ps
+  (its worst paths keep their SLVT cells), and hold at FF did not move. The
+  SLVT share falls to about 0.5% and 4.3%. At TT an SLVT cell of the
+  1.0 GHz block leaks 9.3 nW on average and an LVT cell 1.2 nW, so leakage
+  falls by about 0.02 mW at TT and 0.12 mW at SS, the corner that leaks most
+  (grade 0.06 and 0.28 mW). The area does not change.
+
+Downsizing on paths with slack
+  Dropped for this release. Resizing changes a cell's footprint, so it needs
+  legalization and an incremental route of every touched net on the routed
+  database, and the cells that it could shrink are mostly the placement
+  buffers (1.40 mW and 2.13 mW in all, most of it the switching of their
+  loads, which downsizing does not remove). The SRAM gates meet the aim
+  without it.
+
+Hold buffers at their cause
+  Of the 4,589 hold buffers (grade 4,576), only 1,171 (934) sit in chains
+  whose endpoints would fail at sign-off without them. The rest answer the
+  clock tree and route stages' margins of 10 and 20 ps, which cover the
+  error of placement and global-route parasitics against extraction (up to
+  10 ps of hold at FF). The margins stay, so these buffers stay until hold is
+  repaired on extracted parasitics after routing, which moves cells and
+  routes them again (on final-4 such an ECO ended with 26 violations). That
+  is dropped for this release. The classes that fail without buffers are
+  costed at their cause:
+
+  - SRAM inputs (121 endpoints, 873 buffers): the macros' flat 50 ps hold and
+    the 18 ps uncertainty, against a 35 ps path from the context-store stage
+    flops. Both are the kit's and the plan's, so the class stays, and it grows
+    with the SRAM gates (above).
+  - Scan inputs (137 endpoints, 3,672 buffers): the QN-to-SI hop of about
+    10 ps between chain neighbours, and for the worst twelve 10 to 30 ps of
+    skew between their branches. Ordering each chain within its clock
+    branches would remove the skew part, but it changes the chains that the
+    hand-off views describe and the stitch by location that keeps them short,
+    so it is dropped for this release.
+  - Port registers (57 endpoints, 485 buffers): the burst inputs' minimum
+    delay of 0 counts from the mean clock arrival, while the port registers
+    are clocked about 30 ps later. Clocking their gates earlier would take
+    the skew limit's margin, so the class stays.
+
+Clock power
+  The tree is 105 BUFx24 (2.11 mW, 1.56 mW of it on level 4) and 293 gates
+  and copies (1.36 mW). A finer gate pays only where an enable is low for
+  most of the workload. The gates that are open most of the time (99.75% and
+  63.6%) are open in every training and payload cycle, where their registers
+  load, and the rarely open ones (the FFT control, the context store, the
+  configuration) are already gated at 0.04 to 0.25%. A finer gate would need
+  an enable that knows which registers the function still reads, which is an
+  RTL change with its own proof, and is dropped for this release. Smaller tree
+  buffers or fewer levels trade insertion and skew, and the grade has 3.6 ps
+  of skew left, so they are dropped too. The grade's skew is aimed at 75 ps or
+  less by the same tree as release 1.1's, and is reported, not designed for.
+
+Targets
+~~~~~~~
+
+Each target is release 1.1's figure plus the planned sources. Cells, area and
+utilization grow by the four gates and the hold buffers that the SRAM inputs
+need.
+
+=================  =========  =========  ========  =========  =========  ========
+figure             1.0 GHz    planned    bound     grade      planned    bound
+=================  =========  =========  ========  =========  =========  ========
+total power at TT  41.62 mW   32.7 mW    33.30 mW  45.15 mW   35.2 mW    36.12 mW
+payload window     48.40 mW   37.7 mW              52.93 mW   41.1 mW
+leakage at TT      0.604 mW   0.585 mW             0.656 mW   0.600 mW
+leakage at FF      0.566 mW   0.554 mW             0.600 mW   0.570 mW
+cells at sign-off  58,162     58,700               60,116     60,650
+cell area          7,577 um2  7,620 um2            7,748 um2  7,791 um2
+hold buffers       4,589      5,120                4,576      5,110
+SLVT share         4.6%       0.5%       28%       12.9%      4.3%       28%
+own skew at SS     72.6 ps               80 ps     76.4 ps    75 ps      80 ps
+=================  =========  =========  ========  =========  =========  ========
+
+The power targets are these sums, in mW at TT:
+
+=================================  =======  =======  =======  =======
+source                             1.0 GHz  payload  grade    payload
+=================================  =======  =======  =======  =======
+release 1.1                        41.62    48.40    45.15    52.93
+SRAM clock gates, SRAM clock pins  -9.03    -10.76   -9.93    -11.82
+SRAM clock gates, the gates        +0.02    +0.02    +0.02    +0.02
+hold buffers for the SRAM inputs   +0.06    +0.06    +0.06    +0.06
+threshold recovery, leakage        -0.02    -0.02    -0.06    -0.06
+planned                            32.65    37.70    35.24    41.13
+=================================  =======  =======  =======  =======
+
+The aim of 20% less total power is 33.30 mW at 1.0 GHz and 36.12 mW in the
+grade. The SRAM gates less their hold buffers give 21.5% and 21.8%, so the aim
+holds with 0.65 and 0.88 mW to spare if nothing else gives anything. A
+power figure that misses its target after three well-founded attempts is
+listed with its best figure and its cause, and no limit is traded for it.

@@ -257,10 +257,19 @@ over 50 ps          2,315    2,099     5,012    4,170
 ==================  =======  ========  =======  ========
 
 All but 4 (grade 143) keep the route stage's 20 ps margin when swapped
-alone. Swapped together, greedily from the most slack down and kept where
-the cell's worst path keeps 20 ps, 2,434 of the 1.0 GHz block's 2,650 cells
-returned to LVT, worst setup at SS fell from +27.2 to +20.0 ps, hold at FF
-stayed at +8.6 ps and leakage at FF fell from 0.562 to 0.550 mW.
+alone. Swapped together one at a time (``scripts/vt_recovery_study.tcl``),
+from the most slack down and kept where the cell's worst path keeps 20 ps:
+
+=======  ===============  ====================  ==============  ==============
+grade    back to LVT      worst setup at SS     leakage saved   leakage saved
+                                                at TT           at FF
+=======  ===============  ====================  ==============  ==============
+1.0 GHz  2,434 of 2,650   +27.2 to +20.0 ps     18.4 uW         12.1 uW
+grade    5,725 of 7,746   +18.3 to +18.9 ps     46.8 uW         30.7 uW
+=======  ===============  ====================  ==============  ==============
+
+Hold at FF did not move. The grade's worst paths were already under 20 ps, so
+their SLVT cells stay.
 
 The clock tree
 --------------

@@ -566,3 +566,86 @@ of G1 had been changed just before the second review, which read it too.
      - low
      - Text corrected.
      - None.
+
+Power recovery review
+---------------------
+
+The power and area recovery of release 1.2 (plan, section "Power and area
+recovery") was reviewed before any change to the design, against the
+requirements and run power-baseline, with the proposed flow and RTL changes
+at hand as a trial and each case worked through release 1.1's databases in
+OpenSTA. The review found two medium and five low faults. The section and the
+flow were fixed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Threshold recovery chose cells by master name alone, so clock tree
+       buffers passed. The grade's tree has six SLVT BUFx24
+       (``clkbuf_0_core_clk``, ``clkbuf_3_7_0_core_clk`` and three leaves
+       among them), four of which the step turned to LVT, moving the early
+       end of the grade's skew from 176.9 to 187.8 ps at SS. The section
+       claimed that hold could only gain, which is false for a capture
+       branch, and nothing checked hold after the step.
+     - medium
+     - The cells of both clock trees, traced from ``core_clk`` and
+       ``ring_clk`` through buffers, inverters and gates, keep their flavor
+       (383 cells found on the grade's database, the six SLVT buffers among
+       them). The ECO stage stops if worst hold after recovery falls under
+       both its value before and the ECO's 5 ps margin.
+     - The ECO stage's log, ``clock_report`` and sign-off hold at FF on
+       both grades.
+   * - P2
+     - The 20% aim rests wholly on the kit's abstract SRAM view, which
+       charges 1.345 pJ on every clock edge whatever ``ce_in`` is. Of the
+       planned 8.97 mW, 9.03 mW is that clock energy. With a macro whose
+       clock energy followed ``ce_in``, the block would stay near 41.6 mW
+       against the 33.30 mW aim.
+     - medium
+     - The aim and the planned totals are marked as estimates on the SRAM
+       view, and the standard cells get their own figure (18.34 mW planned
+       at 18.40 mW at 1.0 GHz, 20.80 at 20.82 mW in the grade).
+     - Sign-off power by group, with the standard cells apart, in the
+       release record.
+   * - P3
+     - The enable's figures did not add up: a 546 ps path with 290 ps of
+       slack needs 836 ps, against the section's own 816 ps budget, and
+       "the grade keeps about 200 ps" is 290 - 91, where the 725 ps budget
+       leaves 179 ps.
+     - low
+     - Recomputed from the decode register's clock pin, 270 ps and 179 ps
+       left, with the routed figures measured in the release.
+     - Path report to the four SRAM gates' enables at SS on both routed
+       grades.
+   * - P4
+     - The Resets section said that every clock gate is forced open in
+       reset, but the SRAM gates take ``rst_n`` low as closed.
+     - low
+     - Resets names the SRAM gates as closed in reset, which holds no SRAM
+       state that the function reads.
+     - The locked bench's reset runs.
+   * - P5
+     - The section said the kit's model ignores an edge with ``ce_in`` low,
+       but the kit ships only an empty stub.
+     - low
+     - The section rests the gate on the bench's model and says so.
+     - The locked bench.
+   * - P6
+     - The trial's clock tree stage also dropped ``optimize_mirroring``,
+       which the section did not list.
+     - low
+     - Listed under "Repeatable builds" with its reason, run repeat-1000.
+     - Run repeat-1000, two clock tree builds compared byte for byte.
+   * - P7
+     - The grade's planned 75 ps skew had no derivation.
+     - low
+     - The section says that nothing is designed for it and that the figure
+       is reported and listed where it misses.
+     - ``clock_report`` on the grade's final layout.

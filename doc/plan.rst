@@ -725,9 +725,11 @@ reset               minimum     clears
 both                16 and 8    everything above, in any order
 ==================  ==========  =================================================
 
-While the core reset is asserted, every clock gate is forced open, so that the
-synchronous reset reaches gated state even when the stall is set, and every
-SRAM enable is held low. ``burst_ready`` and ``sym_valid`` are low from the
+While the core reset is asserted, every register clock gate is forced open,
+so that the synchronous reset reaches gated state even when the stall is set,
+and every SRAM enable is held low. The SRAMs' own clock gates (release 1.2)
+take that enable, so they are closed during reset, which holds no SRAM state
+that the function reads. ``burst_ready`` and ``sym_valid`` are low from the
 first edge that sees the reset until the reset has ended. After a core reset
 every context is invalid and the active configuration is the reset default
 until the next snapshot. After a ring reset the configuration registers hold
@@ -991,7 +993,10 @@ uncertainty is given away: the SRAM clock pins keep 18 ps of hold uncertainty,
 the route stage repairs to its 20 ps setup margin, and the flow's hold margins
 stay as they are. Every figure below is at TT on the sign-off workload, whose
 mix and power are measured in run power-baseline, and every SRAM figure is an
-estimate from the kit's abstract SRAM view.
+estimate from the kit's abstract SRAM view. That view charges the clock edge
+whatever ``ce_in`` is, and the SRAM clock gates' whole saving rests on it: a
+macro whose clock energy followed ``ce_in`` would gain nothing from them, and
+the block would then stay near 41.6 mW against the aim.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1015,9 +1020,11 @@ margins leave it. A source that is dropped says why.
 SRAM clock gates
   Each SRAM wrapper puts a ``brx_clock_gate`` in front of its macro's clock,
   enabled by the wrapper's own ``enable`` (the macro's ``ce_in``) and by
-  ``scan_en`` on the test enable, like every other gate. The macro ignores an
-  edge while ``ce_in`` is low, in the kit's model and in the bench's, and
-  ``ce_in`` stays connected, so the function is unchanged. A macro then draws
+  ``scan_en`` on the test enable, like every other gate. The bench's model of
+  the macro ignores an edge while ``ce_in`` is low and holds ``rd_out``, and
+  the kit ships no behavioural model, so the gate rests on that behaviour,
+  which a compiled SRAM also has. ``ce_in`` stays connected, so the function
+  is unchanged, and the locked bench judges it. A macro then draws
   its clock energy only in enabled cycles, which saves
   2 x 1.345 pJ x f x (1 - share) a macro, 9.03 mW at 1.0 GHz and 9.93 mW in
   the grade, less the four gates' own power (about 0.02 mW). In the payload
@@ -1025,10 +1032,11 @@ SRAM clock gates
   The macro stays the same SRAM, so the limits' fixed 12 mW stays.
 
   The enable is the stall-qualified SRAM enable, so it is costed against the
-  stall budget of 725 ps at 909 ps (816 ps at 1.0 GHz). On a trial of the
-  1.0 GHz block after the clock tree stage, the worst path from a decode
-  register to an SRAM gate's enable took 546 ps and kept 290 ps of setup at SS,
-  so the grade keeps about 200 ps. The gate is clocked like every other gate,
+  stall budget from a decode register's clock pin to a gate's enable, 816 ps
+  at 1.0 GHz and 725 ps at 909 ps. On a trial of the 1.0 GHz block after the
+  clock tree stage (placement parasitics), the worst such path took 546 ps,
+  which leaves about 270 ps and 179 ps. The routed figures of both grades are
+  measured in the release. The gate is clocked like every other gate,
   and the macro's clock pin then trails it by the gate's delay, as the gated
   flops do, so the insertion and the skew over flops, gates and SRAM pins take
   no new extreme. The cost is the SRAM input hold: in release 1.1 the macro
@@ -1038,14 +1046,20 @@ SRAM clock gates
   1,581, about 530 more (about 40 um2 and 0.06 mW). Hanging the gate a level
   higher in the tree would keep the lead, but would put its clock pin about
   30 ps ahead of the other gates', against a grade skew of 76.4 ps of 80, so
-  the hold buffers are taken instead.
+  the hold buffers are taken instead. The leaf nets also stop driving the
+  four 25 fF clock pins in every cycle, about 0.04 mW that the sums below
+  leave out.
 
 Threshold recovery
   After the ECO stage's repairs, each SLVT cell goes back to its LVT twin
   where every path through it keeps the route stage's 20 ps setup margin at SS
   (``flow/vt_recovery.tcl``). The twins have the same footprint and the same
   pin shapes in the kit's LEF, so the cell stays in place and its wires stand,
-  and an LVT cell is slower, so hold at FF can only gain. Swaps are judged in
+  and an LVT data cell is slower, so hold at FF can only gain. The cells of
+  both clock trees keep their flavor, because a slower clock buffer moves its
+  branch and the hold of every path into it (the grade's tree has six SLVT
+  BUFx24), and the stage stops if the worst hold after recovery falls under
+  both its value before and the ECO's hold margin. Swaps are judged in
   batches from the most slack down, and a swapped cell whose paths fell under
   the margin goes back. Run on release 1.1's databases (on the flow's own
   extraction), it returned 2,387 of the 1.0 GHz block's 2,650 SLVT cells and
@@ -1101,8 +1115,18 @@ Clock power
   an enable that knows which registers the function still reads, which is an
   RTL change with its own proof, and is dropped for this release. Smaller tree
   buffers or fewer levels trade insertion and skew, and the grade has 3.6 ps
-  of skew left, so they are dropped too. The grade's skew is aimed at 75 ps or
-  less by the same tree as release 1.1's, and is reported, not designed for.
+  of skew left, so they are dropped too. The grade's own skew is aimed at
+  75 ps or less, 1.4 ps under release 1.1's 76.4 ps, but nothing above is
+  designed for it. The tree is built as in release 1.1, so the figure is
+  reported and listed where it misses.
+
+Repeatable builds
+  The clock tree stage no longer mirrors cells after its last legalization
+  (``optimize_mirroring``). Two builds of release 1.1's 1.0 GHz block from the
+  same placed database at the same thread count mirrored one hold buffer
+  differently there (run repeat-1000). Mirroring only shortens a few wires of
+  the cells that the stage moved, so its cost was not measured apart. The
+  trial figures above were made with it still in place.
 
 Targets
 ~~~~~~~
@@ -1138,8 +1162,13 @@ threshold recovery, leakage        -0.02    -0.02    -0.06    -0.06
 planned                            32.65    37.70    35.24    41.13
 =================================  =======  =======  =======  =======
 
+The standard cells alone (logic, registers, clock network and their
+leakage) take 18.34 mW at 1.0 GHz and 20.80 mW in the grade. They are
+planned at 18.40 and 20.82 mW (the gates and hold buffers, less the
+recovered leakage), which the SRAM view does not touch.
+
 The aim of 20% less total power is 33.30 mW at 1.0 GHz and 36.12 mW in the
-grade. The SRAM gates less their hold buffers give 21.5% and 21.8%, so the aim
+grade, an estimate on the SRAM view. The SRAM gates less their hold buffers give 21.5% and 21.8%, so the aim
 holds with 0.65 and 0.88 mW to spare if nothing else gives anything. A
 power figure that misses its target after three well-founded attempts is
 listed with its best figure and its cause, and no limit is traded for it.

@@ -17,7 +17,10 @@ foreach pattern $dont_use_cells {
 
 # Take the SRAM clock pins off their net. The tree builder would give
 # them a macro tree of their own, clocked well apart from the registers.
+# An SRAM behind its own clock gate stays on the gate, which the tree
+# clocks like the other gates.
 set sram_clocks {}
+set gated_srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
@@ -25,9 +28,15 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     error "cts: [$inst getName] has no clock"
   }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    incr gated_srams
+    continue
+  }
   lappend sram_clocks $pin $net
   $pin disconnect
 }
+puts "cts: $gated_srams SRAMs behind their own clock gates"
 
 # Split the flops of a clock gate that lie far apart into clusters,
 # halving along the longer side, and give each cluster a copy of the gate

@@ -60,6 +60,7 @@ module brx_context_store #(
   assign stage_word1 = stage_word[WORD0_BITS +: WORD1_BITS];
 
   brx_sram_64x256 u_context_ram0 (
+    .scan_en    (scan_en),
     .clk        (clk),
     .enable     (ram_enable),
     .write      (write_slot),
@@ -69,6 +70,7 @@ module brx_context_store #(
   );
 
   brx_sram_64x256 u_context_ram1 (
+    .scan_en    (scan_en),
     .clk        (clk),
     .enable     (ram_enable),
     .write      (write_slot),

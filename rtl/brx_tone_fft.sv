@@ -166,6 +166,7 @@ module brx_tone_fft (
   assign ram1_enable = rst_n && advance && (stage[0] ? read_active : write_active);
 
   brx_sram_128x64 u_fft_ram0 (
+    .scan_en    (scan_en),
     .clk        (clk),
     .enable     (ram0_enable),
     .write      (ram0_write),
@@ -175,6 +176,7 @@ module brx_tone_fft (
   );
 
   brx_sram_128x64 u_fft_ram1 (
+    .scan_en    (scan_en),
     .clk        (clk),
     .enable     (ram1_enable),
     .write      (!stage[0]),

@@ -165,9 +165,11 @@ foreach net [$block getNets] {
 }
 
 # Swap threshold flavors first. A cell's L and SL flavors share their
-# footprint, so a swapped cell stays where it is, but their pin shapes
-# differ, so the swapped cells' nets are routed again (on final-4 the wires
-# left in place missed 12 pins). On final-4 the incremental route after a
+# footprint, so a swapped cell stays where it is. The nets of these few
+# swaps are routed again, as they have been since final-4, whose wires left
+# in place missed 12 pins after a swap and a resize. The kit's LEF gives
+# both flavors the same pin shapes, and the threshold recovery below keeps
+# its wires. On final-4 the incremental route after a
 # resize and a hold buffer, which move cells, ended with 26 violations. Setup takes the SL flavor of the slowest L cell on each path
 # within its margin, and hold the L flavor of an SL cell on a path within
 # its margin where setup keeps its own.
@@ -256,6 +258,26 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Return SLVT cells to LVT where their paths keep the route stage's setup
+# margin. The recovered cells keep their wires.
+source flow/vt_recovery.tcl
+set recovery_margin_ps 20
+set hold_before [expr {min([worst_slack slow min], [worst_slack fast min])}]
+set recovered [recover_thresholds $recovery_margin_ps [list 100 60 40 30 25 $recovery_margin_ps]]
+set hold_after [expr {min([worst_slack slow min], [worst_slack fast min])}]
+if {$hold_after < min($hold_before, $hold_margin_ps)} {
+  error [format "eco: threshold recovery took hold from %.1f to %.1f ps" $hold_before $hold_after]
+}
+set recovered_cells {}
+foreach name $recovered {
+  dict set recovered_cells $name 1
+}
+foreach {check delay} {setup max hold min} {
+  foreach corner {slow fast} {
+    puts [format "eco: worst %s at %s after threshold recovery %.1f ps" $check $corner [worst_slack $corner $delay]]
+  }
+}
+
 # Nothing is resized or buffered here. Sign-off's extraction of final-4's
 # final stage read hold at +3.7 ps where the flow's read -0.6 ps (a scan
 # input at SS), so what stays within a margin above is left to sign-off's
@@ -266,7 +288,7 @@ set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  if {[string match eco_net* $name]} continue
+  if {[string match eco_net* $name] || [dict exists $recovered_cells $name]} continue
   incr changed
   foreach term [$inst getITerms] {
     if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
@@ -304,7 +326,8 @@ if {![llength $touched]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set kept [expr {[dict exists $masters $name] && ([dict get $masters $name] eq [[$inst getMaster] getName] || [dict exists $swaps $name])}]
+    set kept [expr {[dict exists $masters $name] && ([dict get $masters $name] eq [[$inst getMaster] getName]
+      || [dict exists $swaps $name] || [dict exists $recovered_cells $name])}]
     if {[$inst getPlacementStatus] eq "PLACED" && $kept} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -296,9 +296,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
-# Legalize
+# Legalize. Mirroring is left out here: on two builds from the same
+# placed database at the same thread count it flipped one hold buffer
+# differently, and the routes then parted.
 detailed_placement
-optimize_mirroring
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {DPL-0\d+} $placement_log]} {
   error "cts: the placement is not legal:\n$placement_log"

@@ -32,4 +32,6 @@ grade-1100-1         sign-off        +18.5   0       +9.9     0         0    7,1
 brx-1000-1           sign-off        +25.5   0       +8.4     0         0    7,004     `Grade closure <grade_1100_closure.rst>`_
 release 1.1, brx     sign-off        +27.2   0       +8.2     0         0    7,004     `Release 1.1 <release_1_1.rst>`_
 release 1.1, grade   sign-off        +18.3   0       +9.9     0         0    7,150     `Release 1.1 <release_1_1.rst>`_
+power-baseline       power only      +27.2   0       +8.2     -         -    7,004     `Power baseline <power_baseline.rst>`_
+repeat-1000          ECO stage       -       -       -        0         -    -         `Repeat study <repeat_1000.rst>`_
 ===================  ==============  ======  ======  =======  ========  ===  ========  ====================================

@@ -258,26 +258,6 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-# Return SLVT cells to LVT where their paths keep the route stage's setup
-# margin. The recovered cells keep their wires.
-source flow/vt_recovery.tcl
-set recovery_margin_ps 20
-set hold_before [expr {min([worst_slack slow min], [worst_slack fast min])}]
-set recovered [recover_thresholds $recovery_margin_ps [list 100 60 40 30 25 $recovery_margin_ps]]
-set hold_after [expr {min([worst_slack slow min], [worst_slack fast min])}]
-if {$hold_after < min($hold_before, $hold_margin_ps)} {
-  error [format "eco: threshold recovery took hold from %.1f to %.1f ps" $hold_before $hold_after]
-}
-set recovered_cells {}
-foreach name $recovered {
-  dict set recovered_cells $name 1
-}
-foreach {check delay} {setup max hold min} {
-  foreach corner {slow fast} {
-    puts [format "eco: worst %s at %s after threshold recovery %.1f ps" $check $corner [worst_slack $corner $delay]]
-  }
-}
-
 # Nothing is resized or buffered here. Sign-off's extraction of final-4's
 # final stage read hold at +3.7 ps where the flow's read -0.6 ps (a scan
 # input at SS), so what stays within a margin above is left to sign-off's
@@ -288,7 +268,7 @@ set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  if {[string match eco_net* $name] || [dict exists $recovered_cells $name]} continue
+  if {[string match eco_net* $name]} continue
   incr changed
   foreach term [$inst getITerms] {
     if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
@@ -326,8 +306,7 @@ if {![llength $touched]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set kept [expr {[dict exists $masters $name] && ([dict get $masters $name] eq [[$inst getMaster] getName]
-      || [dict exists $swaps $name] || [dict exists $recovered_cells $name])}]
+    set kept [expr {[dict exists $masters $name] && ([dict get $masters $name] eq [[$inst getMaster] getName] || [dict exists $swaps $name])}]
     if {[$inst getPlacementStatus] eq "PLACED" && $kept} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -399,6 +378,28 @@ if {![llength $touched]} {
   if {$violations} {
     write_db $flow_dir/7_eco_failed.odb
     error "eco: $violations violations remain, see $report_dir/7_eco_drc.rpt"
+  }
+}
+
+# Return SLVT cells to LVT where their paths keep the route stage's setup
+# margin, once the routing is complete. The recovered cells keep their
+# wires. Swapped inside the incremental route above, they had their nets
+# ripped up by it, and 6,721 nets were left open.
+source flow/vt_recovery.tcl
+set recovery_margin_ps 20
+set hold_before [expr {min([worst_slack slow min], [worst_slack fast min])}]
+set recovered [recover_thresholds $recovery_margin_ps [list 100 60 40 30 25 $recovery_margin_ps]]
+set hold_after [expr {min([worst_slack slow min], [worst_slack fast min])}]
+if {$hold_after < min($hold_before, $hold_margin_ps)} {
+  error [format "eco: threshold recovery took hold from %.1f to %.1f ps" $hold_before $hold_after]
+}
+set recovered_cells {}
+foreach name $recovered {
+  dict set recovered_cells $name 1
+}
+foreach {check delay} {setup max hold min} {
+  foreach corner {slow fast} {
+    puts [format "eco: worst %s at %s after threshold recovery %.1f ps" $check $corner [worst_slack $corner $delay]]
   }
 }
 

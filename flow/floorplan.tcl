@@ -146,21 +146,21 @@ foreach macro $macros {
     -max_density $pin_room_density
 }
 
-# Place pins by edge, clear of the macros
-lassign $context_rams ram0 ram1
-set fft_top [expr {[[[lindex $fft_rams end] getBBox] yMax] / 1e3 + $macro_halo}]
-set context_top [expr {[[$ram1 getBBox] yMax] / 1e3 + $macro_halo}]
-set fft_room_right [expr {[[[lindex $fft_rams 0] getBBox] xMax] / 1e3 + $macro_halo + $pin_room}]
-set context_room_left [expr {[[$ram0 getBBox] xMin] / 1e3 - $macro_halo - $pin_room}]
-set west_pins [get_ports burst_*]
-set east_pins [get_ports sym_*]
-set north_pins [get_ports ring_*]
-set south_pins [get_ports {core_clk core_rst_n scan_*}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$fft_top + 2}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$context_top + 2}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$die_width / 2}]-[expr {$die_width - 2}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$fft_room_right + 1}]-[expr {$context_room_left - 1}]
-place_pins -hor_layers M4 -ver_layers M5
+# Place the pins from the frozen table. The pin placer chose these places
+# by edge, clear of the macros, up to release 1.1. It weighs the netlist, and
+# release 1.2's SRAM clock gates moved 35 south pins under it, so the block
+# keeps the table to stay a drop-in for the top.
+source flow/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: no place in flow/pins.tcl for [join $unplaced {, }]"
+}
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -33,7 +33,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/settings.tcl flow/cells_b
 	$(call flow_stage,1_synth,$(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" yosys -c flow/synth.tcl,$@)
 	$(call flow_stage,1_cells_by_unit,python3 flow/cells_by_unit.py $(FLOW_DIR)/reports/synth_stat_hier.json $(FLOW_DIR)/reports/synth_cells_by_unit.txt)
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/check_physical.tcl \
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/check_physical.tcl \
                              flow/read_libraries.tcl flow/settings.tcl constraints/brx_func.sdc constraints/brx_shift.sdc
 	$(call flow_stage,2_floorplan,$(FLOW_ENV) openroad -no_init -exit flow/floorplan.tcl,$@)
 

@@ -822,6 +822,12 @@ south       ``core_clk``, ``core_rst_n``, ``scan_*``, between    M5
             the FFT RAMs' pin room and the context RAMs'
 ==========  ===================================================  ==============
 
+The pin placer chose each pin's place on its edge up to release 1.1. Since
+release 1.2 the floorplan places every pin from a table frozen from release
+1.1's layout (``flow/pins.tcl``, written by ``scripts/pin_table.py``), because
+the placer weighs the netlist and moved 35 south pins when the SRAM clock
+gates joined it.
+
 Power grid
 ----------
 

@@ -30,8 +30,8 @@ stage         repeated   difference
 The clock tree stage's only difference is an orientation, which only
 ``optimize_mirroring`` sets. It ran after hold repair and legalization and
 flips cells to shorten wires. It is left out of the clock tree stage now. Two
-runs of the changed stage from one placed database, at the same thread count,
-then wrote byte-identical databases. Mirroring at placement repeated in this
+runs of the changed stage from one placed database of release 1.2's RTL, both
+on 2 threads, then wrote byte-identical databases. Mirroring at placement repeated in this
 run and stays.
 
 The route stage's global routing and timing repair repeated to the last

@@ -29,7 +29,9 @@ ports, 1.6 ns for ``ring_*``), so the neighbours' paths keep the same time
 while the period shrinks. ``make views-compare`` found the grade's outline,
 every pin's name, direction, layer and shape, and the pin order equal to the
 1.0 GHz block's in release 1.1, and equal to the views rebuilt from release
-1.0.1's commit too.
+1.0.1's commit too. The 1.0 GHz block of release 1.2 has views equal to
+release 1.1's in the same way, and its pins are placed from a table frozen
+from them.
 
 Views
 -----
@@ -116,19 +118,21 @@ those pins, so add the block's clock insertion (the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path``) to each budget, as
 ``scripts/read_views.tcl`` does.
 
-``make views-check`` read the views of release 1.1 back under a one-instance
-top (``scripts/read_views.tcl``), one corner a session, with the budgets moved
-by the models' insertion (112.3 to 155.2 ps for the 1.0 GHz block and 107.4
-to 148.1 ps for the grade, from SS to FF). It checks that the grade's
+``make views-check`` read the views back under a one-instance
+top (``scripts/read_views.tcl``), one corner a session, the 1.0 GHz block's
+of release 1.2 and the grade's of release 1.1, with the budgets moved
+by the models' insertion (at FF, 111.0 to 155.4 ps for the 1.0 GHz block
+and 107.4 to 148.1 ps for the grade, from the earliest port register to the
+latest). It checks that the grade's
 integration SDC clocks ``core_clk`` at 909 ps.
 
 =======  =======  ==============  =================  =================  ========================  ================
 grade    corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup at top        worst hold
                   clock to out    setup              hold                                         at top
 =======  =======  ==============  =================  =================  ========================  ================
-1.0 GHz  SS       440.2 ps        -69.3 ps           100.7 ps           98.8 ps, ``sym_ready``    16.5 ps
-1.0 GHz  TT       327.0 ps        -64.4 ps           90.9 ps            204.4 ps, ``sym_ready``   15.3 ps
-1.0 GHz  FF       262.0 ps        -60.6 ps           83.8 ps            260.0 ps, ``sym_ready``   11.9 ps
+1.0 GHz  SS       439.0 ps        -46.4 ps           77.4 ps            91.1 ps, ``sym_ready``    21.9 ps
+1.0 GHz  TT       327.8 ps        -48.8 ps           75.2 ps            199.2 ps, ``sym_ready``   16.1 ps
+1.0 GHz  FF       262.8 ps        -48.8 ps           72.2 ps            255.2 ps, ``sym_ready``   10.2 ps
 1.1 GHz  SS       393.7 ps        -56.3 ps           88.7 ps            38.8 ps, ``scan_out``     22.7 ps
 1.1 GHz  TT       296.0 ps        -56.7 ps           83.3 ps            132.8 ps, ``scan_out``    13.3 ps
 1.1 GHz  FF       239.9 ps        -54.8 ps           78.6 ps            183.2 ps, ``scan_out``    10.1 ps
@@ -146,19 +150,25 @@ Clocks
 ------
 
 ``core_clk`` enters on the south edge and drives a buffered tree on M4 to
-M7, with every clock gate next to its flops. In release 1.1, sign-off read
-these arrivals and skews, and the project's clock report the spread of the
-arrival at SS over every flop, clock gate and SRAM clock pin:
+M7, with every clock gate next to its flops. From release 1.2 each SRAM's
+clock pin sits behind a clock gate of its own, enabled by the SRAM's own
+enable and by ``scan_en``, so an idle SRAM sees no clock edge. In function
+the two context RAMs are clocked only when a context is read or written, and
+the FFT RAMs only during the tone search. Sign-off read these arrivals and
+skews, and the project's clock report the spread of the arrival at SS over
+every flop, clock gate and SRAM clock pin, on the 1.0 GHz block of release
+1.2 and on the grade of release 1.1, which stays the grade to place until its
+release 1.2 is signed off:
 
 =======================================  ===================  ===================
-figure                                   1.0 GHz              1.1 GHz grade
+figure                                   1.0 GHz, 1.2         1.1 GHz grade, 1.1
 =======================================  ===================  ===================
-mean arrival at port registers, SS       216.2 ps             208.4 ps
-mean arrival at port registers, TT       166.4 ps             162.2 ps
-mean arrival at port registers, FF       138.7 ps             137.4 ps
-register skew at SS                      53.2 ps              54.0 ps
-skew among the port registers            15.4 ps              29.1 ps
-arrival spread at SS                     196.1 to 268.7 ps   176.9 to 253.3 ps
+mean arrival at port registers, SS       217.1 ps             208.4 ps
+mean arrival at port registers, TT       167.5 ps             162.2 ps
+mean arrival at port registers, FF       139.8 ps             137.4 ps
+register skew at SS                      55.4 ps              54.0 ps
+skew among the port registers            17.0 ps              29.1 ps
+arrival spread at SS                     194.0 to 269.9 ps    176.9 to 253.3 ps
 =======================================  ===================  ===================
 
 Balance the top's tree to the insertion of the grade that you place, and
@@ -199,7 +209,7 @@ Scan
 
 The block has 16 scan chains of scan flops (``SDFH``), stitched by placement.
 Chains 0 to 14 hold the ``core_clk`` flops, 257 or 258 each, and chain 15
-holds the 363 ``ring_clk`` flops (release 1.1, both grades). ``scan_in[15]`` and ``scan_out[15]`` count
+holds the 363 ``ring_clk`` flops (both grades). ``scan_in[15]`` and ``scan_out[15]`` count
 from ``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
 In function ``scan_en`` must be held low, and the block is timed with it at 0.
 Every clock gate takes ``scan_en`` on its test enable, so shift clocks every
@@ -213,18 +223,22 @@ The block's supply pins are its M7 straps (0.544 um wide every 10.8 um),
 M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
-counted in the block's power and drop. In release 1.1, sign-off read a
-static drop of 1.12% on ``VDD`` and 1.04% on ``VSS`` for the 1.0 GHz block
-and 1.19% and 1.10% for the grade, with the M7 straps fed at 80 points, and
-41.6 mW and 45.1 mW at TT on the workload run, 23.3 mW and 24.3 mW of it in
-the SRAMs. Leave the rest of the 3% budget to the levels above.
+counted in the block's power and drop. For the 1.0 GHz block of release
+1.2, sign-off read a static drop of 0.69% on ``VDD`` and 0.66% on ``VSS``,
+with the M7 straps fed at 80 points, and 32.5 mW at TT on the workload run,
+14.3 mW of it in the SRAMs, of which 12 mW is the limits' fixed SRAM power
+(release 1.1: 41.6 mW). The workload is mostly acquisition and training with
+short payloads. A window of payload alone draws 37.5 mW, and no SRAM is
+clocked in it. The grade of release 1.1 draws 45.1 mW with a drop of 1.19%
+and 1.10%. Leave the rest of the 3% drop budget to the levels
+above.
 
 Hold margin for flat timing
 ---------------------------
 
-In release 1.1, sign-off read the worst hold slack as +12.8 ps at SS, +12.5 ps
-at TT and +8.2 ps at FF for the 1.0 GHz block, and +24.5, +13.9 and +9.9 ps
-for the grade. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
+Sign-off read the worst hold slack as +17.0 ps at SS, +14.2 ps at TT and
++9.8 ps at FF for the 1.0 GHz block of release 1.2, and +24.5, +13.9 and
++9.9 ps for the grade of release 1.1. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
 because the SRAMs have a typical view only. Flat timing of a top with the block's netlist and SPEF has read hold
 inside a block a few picoseconds worse than the block timed alone, so keep
 the block's own hold margin in mind when you time the top flat.
@@ -234,6 +248,9 @@ What is estimated
 
 - Paths through an SRAM at SS and FF rest on the SRAMs' typical view with a
   10% derate.
+- The SRAMs' power rests on the kit's abstract view, which charges every
+  clock edge whatever the enable is, and on the limits' fixed 12 mW. The
+  SRAM clock gates' saving (about 9 mW) rests on that view.
 - The SPEF is one extraction for every corner.
 - The static IR drop is the block's own, with its M7 straps fed at the
   pitch the sign-off configuration gives, and not a top's bumps.

@@ -3,19 +3,19 @@ brx,bench_acquisition_hold_cycles,1093
 brx,bench_cycles,163258
 brx,bench_payload_symbol_errors,0
 brx,bench_payload_symbols_per_cycle,1
-brx,cell_area_um2,7577.42
+brx,cell_area_um2,7628.12
 brx,core_area_um2,18106.7
 brx,die_area_um2,18708.8
 brx,excepted_endpoints,1148
 brx,exceptions,18
-brx,hold_slack_ns,0.008209
+brx,hold_slack_ns,0.009783
 brx,max_delays_ns,1
 brx,period_ns,1
-brx,power_mw,41.6205
-brx,setup_slack_ns,0.027185
-brx,synth_cells,53204
-brx,timed_endpoints,18416
-brx,wire_length_um,255924
+brx,power_mw,32.4771
+brx,setup_slack_ns,0.020228
+brx,synth_cells,53208
+brx,timed_endpoints,18404
+brx,wire_length_um,256968
 brx_1100,bench_acquisition_hold_cycles,1093
 brx_1100,bench_cycles,163231
 brx_1100,bench_payload_symbol_errors,0

@@ -34,4 +34,9 @@ release 1.1, brx     sign-off        +27.2   0        +8.2     0         0    7,
 release 1.1, grade   sign-off        +18.3   0        +9.9     0         0    7,150     `Release 1.1 <release_1_1.rst>`_
 power-baseline       power only      +27.2   0        +8.2     -         -    7,004     `Power baseline <power_baseline.rst>`_
 repeat-1000          ECO stage       -       -        -        0         -    -         `Repeat study <repeat_1000.rst>`_
+release 1.2-1        sign-off        -       -        -        0         -    -         `Release 1.2 <release_1_2.rst>`_
+release 1.2-2 brx    sign-off        +19.9   0        +10.9    0         0    -         `Release 1.2 <release_1_2.rst>`_
+release 1.2-2 grade  sign-off        +19.4   0        +10.4    0         0    -         `Release 1.2 <release_1_2.rst>`_
+release 1.2, brx     sign-off        +20.2   0        +9.8     0         0    -         `Release 1.2 <release_1_2.rst>`_
+release 1.2, grade   ECO stage       -       -        -        0         31   -         `Release 1.2 <release_1_2.rst>`_
 ===================  ==============  ======  =======  =======  ========  ===  ========  ====================================

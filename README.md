@@ -10,69 +10,80 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design of the 1.1 GHz grade, release 1.1](runs/release_1_1.png)
+![Routed design of the 1.0 GHz block, release 1.2](runs/release_1_2.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 41e02c9. It adds a second speed grade, `brx_1100`, whose
-`core_clk` runs at 909 ps (1.1 GHz), built from the same sources as the
-1.0 GHz block `brx`. The grade is a drop-in for the 1.0 GHz block at the top:
-the same die outline, pin positions, layers and order, and the same macro
-placement, which `make views-compare` holds to the 1.0 GHz views. Its
-function is cycle exact to release 1.0.1, with the PLL loop at 9 cycles and
-the LMS loop at 7. Both grades are signed off by the project's rule: on a
-clean clone of that commit, `make -j2 signoff THREADS=4` ended in SIGNOFF
-PASS for `brx` and for `brx_1100`, with every own check of `make
-backend-check` passing on both layouts, and `signoff run ... --release` passed
-for both. The record is `runs/release_1_1.rst`, and every figure below comes
-from that run unless the table names another. The commits after 41e02c9 add
-the records and, at 15c977c, a scan description to the views, which changes
-no layout; the views were rebuilt with it on the release clone.
+Release 1.2 takes power and area out of both grades with the same function,
+outline, pins and limits as release 1.1: each SRAM's clock is gated by its
+own enable, SLVT cells go back to LVT on the routed database where their
+paths keep the route stage's 20 ps margin, the clock tree stage no longer
+mirrors cells, so that it repeats between builds, and the pins are placed
+from a table frozen from release 1.1, so that a netlist change cannot move
+them. Every SRAM figure is an estimate on the kit's abstract SRAM view, which
+charges every clock edge whatever the enable is, and the saving rests on it.
 
-The grade was specified from a measurement of release 1.0.1 at 909 ps
-(`runs/grade_1100_baseline.rst`): it missed setup at SS by up to 81.5 ps on
-394 endpoints. The plan's section "Speed grade at 1.1 GHz" writes each
-class's shortfall as a sum of SLVT, placement, copies and retiming, and its
-review is in `doc/design_review.rst` ("Speed grade review", G1 to G5 and S1
-to S9). One RTL change came with it: the output stage computes both next
-states ahead, so that `sym_ready` drives only the last 2:1 selects
-(`runs/grade_1100_closure.rst`). The 1.0 GHz block takes the same RTL, so it
-was signed off again, with its figures beside release 1.0.1's in the record.
-The grade closed at the first attempt from SLVT swaps and placement, with no
-copy or retiming register.
+The 1.0 GHz block `brx` is signed off at commit 8b6ae92 by the project's
+rule: on a clean clone of that commit, `make -j2 signoff THREADS=4` ended in
+SIGNOFF PASS for `brx`, every own check of `make backend-check` passed on its
+layout, `signoff run signoff/brx.toml -D flow=build/flow --release` passed,
+and `make views-compare` found its views equal to release 1.1's in outline,
+pins and pin order. At TT on the sign-off workload it draws 32.48 mW against
+41.62 mW in release 1.1, 22.0% less. The grade `brx_1100` of release 1.2 is
+not signed off: its ECO stage failed on that clone (31 routing markers after
+a split net's route), and the fix (33b6887) has not yet given a signed-off
+layout. An earlier build of both grades, whose pins had moved, drew 34.98 mW
+for the grade against 45.15 mW, 22.5% less, with SIGNOFF PASS. Until the
+grade's release 1.2 is signed off, release 1.1's grade (commit 41e02c9) is
+the grade to place. The record is `runs/release_1_2.rst`, and every figure
+below comes from it.
 
-Release 1.0.1 (commit bfb9106, `runs/release_1_0_1.rst`) was the 1.0 GHz
-block alone. The warm start that was once proposed for release 1.1 is
+The release was specified from a measurement of release 1.1
+(`runs/power_baseline.rst`) in the plan's section "Power and area recovery",
+whose review is in `doc/design_review.rst` ("Power recovery review", P1 to
+P7). The build's one stage that does not repeat, the detailed router on 8
+threads, is described in `runs/repeat_1000.rst`.
+
+Release 1.1 (commit 41e02c9, `runs/release_1_1.rst`) added the 1.1 GHz grade
+`brx_1100`, whose `core_clk` runs at 909 ps, as a drop-in for the 1.0 GHz
+block. Release 1.0.1 (commit bfb9106, `runs/release_1_0_1.rst`) was the
+1.0 GHz block alone. The warm start once proposed for release 1.1 is
 withdrawn, because its review (W1) showed that it cannot shorten the PLL's
-pull-in. Its specification and patch are kept as a record in `doc/plan.rst`
-and `eco/warm_start`.
+pull-in, and is kept as a record in `doc/plan.rst` and `eco/warm_start`.
 
 ## Targets
 
 Both grades are held to the same limits but the period (`signoff/brx.limits.toml`
-and `signoff/brx_1100.limits.toml`, both locked). Release 1.0.1's figures
-are in `runs/release_1_0_1.rst`, beside this release's in `runs/release_1_1.rst`.
+and `signoff/brx_1100.limits.toml`, both locked). The 1.0 GHz column is the
+release 1.2 layout. The grade's column is release 1.2's earlier build 2 (run
+release-1.2, pins moved, so not a release), given for its power. Figures in
+parentheses are release 1.1's (`runs/release_1_1.rst`).
 
-| target | specification | `brx`, 1.0 GHz | `brx_1100`, 1.1 GHz | from |
+| target | specification | `brx`, 1.0 GHz, release 1.2 | `brx_1100`, 1.1 GHz, build 2 | from |
 |---|---|---|---|---|
-| setup, `func` | slack >= 0 at 1,000 or 909 ps | +27.2 ps SS, +199.4 TT, +257.4 FF | +18.3 ps SS, +145.4 TT, +189.0 FF | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +568.5 ps SS, +700.5 TT, +764.7 FF | +697.9 ps SS, +777.0 TT, +818.5 FF | sign-off |
-| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +12.8 ps SS, +12.5 TT, +8.2 FF | +24.5 ps SS, +13.9 TT, +9.9 FF | sign-off |
-| `sym_ready` | 0.50 ns budget | +84.4 ps | +67.4 ps | own path classes at SS |
-| SRAM paths | grade: 25 ps beyond the derate | +275.7 ps | +165.3 ps | own path classes at SS |
-| cells | about 50,000 placed | 53,013 and 1,979 taps after placement, 58,162 at sign-off | 54,749 and 1,979 taps after placement, 60,116 at sign-off | placement report, sign-off |
-| utilization | 53% (grade: reported) | 52.76% of the outline at the floorplan | 52.78% of the outline at the floorplan | floorplan check |
-| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2) | the same outline; pins and pin order equal (`make views-compare`) | floorplan check, `make views-compare` |
-| SLVT share | at most 28% of cells | 4.6% of 58,162 | 12.9% of 60,116 | own target check |
+| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.48 mW (release 1.1: 41.62) | 34.98 mW (release 1.1: 45.15) | sign-off |
+| power, payload window | plan: 37.7 and 41.1 mW | 37.48 mW (48.40) | 40.76 mW (52.93) | own window run |
+| standard cells' power | plan: 18.40 and 20.82 mW | 18.23 mW (18.34) | 20.56 mW (20.80) | sign-off |
+| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.585, 0.553 mW (0.604, 0.566) | 0.609, 0.569 mW (0.656, 0.600) | sign-off, own leakage session |
+| setup, `func` | slack >= 0 at 1,000 or 909 ps | +20.2 ps SS, +192.8 TT, +251.7 FF | +19.4 ps SS, +131.1 TT, +182.7 FF | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +609.0 ps SS | +636.9 ps SS | sign-off |
+| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +17.0 ps SS, +14.2 TT, +9.8 FF | +18.5 ps SS, +16.5 TT, +10.4 FF | sign-off |
+| `sym_ready` | 0.50 ns budget | +82.4 ps | +37.2 ps | own path classes at SS |
+| SRAM paths | grade: 25 ps beyond the derate | +267.3 ps | +241.1 ps | own path classes at SS |
+| cells | about 50,000 placed | 58,885 at sign-off (58,162) | 60,718 at sign-off (60,116) | sign-off |
+| cell area | plan: 7,620 and 7,791 um2 | 7,628.1 um2 (7,577.4) | 7,799.6 um2 (7,748.2) | sign-off |
+| hold buffers | plan: 5,120 and 5,110 | 5,274 (4,589) | 5,039 (4,576) | sign-off's instances |
+| utilization | 53% (grade: reported) | 52.77% of the outline at the floorplan | 52.78% of the outline at the floorplan | floorplan check |
+| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins and pin order equal to release 1.1's | the same outline; 35 south pins moved by the pin placer, which the frozen table now prevents | floorplan check, `make views-compare` |
+| SLVT share | at most 28% of cells | 0.5% (4.6%) | 4.1% (12.9%) | own target check |
 | gated flops | at least 85%, stall among the enables | 89.4% of 4,222 flops | 89.4% of 4,222 flops | own target check |
-| insertion delay | at most 350 ps at SS | 268.7 ps | 253.3 ps | own clock report |
-| skew | within 80 ps over flops, gates and SRAM pins | 72.6 ps (from 196.1); sign-off 53.2 ps, ports 15.4 ps | 76.4 ps (from 176.9); sign-off 54.0 ps, ports 29.1 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 52.9 ps core_clk, 35.7 ps ring_clk | 47.9 ps core_clk, 36.5 ps ring_clk | own clock report |
+| insertion delay | at most 350 ps at SS | 269.9 ps | 240.9 ps | own clock report |
+| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 75.9 ps (72.6); sign-off 55.4 ps, ports 17.0 ps | 62.6 ps (76.4); sign-off 37.4 ps, ports 13.4 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 42.0 ps core_clk, 42.6 ps ring_clk | 49.3 ps core_clk, 36.6 ps ring_clk | own clock report |
+| IR drop | 3% per rail | 0.69% (1.12%) | 0.71% (1.19%) | sign-off |
+| wire length | - | 256,968 um | 259,904 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in the 40 windows of sign-off's draw; LVS clean | 0 judged markers in the 40 windows of sign-off's draw; LVS clean | sign-off |
-| IR drop | 3% per rail | 1.12% VDD, 1.04% VSS | 1.19% VDD, 1.10% VSS | sign-off |
-| power | - | 41.6 mW, 0.60 mW leakage | 45.1 mW, 0.66 mW leakage | sign-off, workload run at TT |
-| wire length | - | 255,924 um | 257,262 um | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in 137 of 198 windows (sign-off's draw and 6 seeded draws); LVS clean | 0 judged markers in the 40 windows of sign-off's draw; LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
@@ -83,22 +94,37 @@ are in `runs/release_1_0_1.rst`, beside this release's in `runs/release_1_1.rst`
 | four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | own four-state simulation |
 
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
-that the release run recorded for both grades.
+that the release runs recorded.
 
 ## Open
 
-- The grade's own skew is 76.4 ps against the 80 ps limit, the closest of
-  its targets. The tree is the 1.0 GHz block's, and a top that balances to
-  the grade's insertion must leave that spread in its skew budget.
-- On the layout of run grade-1100-1, which the release rebuilt from the same
-  inputs, the grade carries 7,071 SLVT cells, and 4,697 of them sit on paths
-  with more than 50 ps at SS. Repair swapped them on paths that failed at
-  one of its steps and does not swap them back. The leakage at TT is 0.66 mW
-  against the 1.0 GHz block's 0.60 mW (`runs/release_1_1.rst`).
-- DRC judges windows of 10 um. This release judged the windows of sign-off's
-  own draw on each layout; the 13 seeded draws that covered every drawable
-  window of release 1.0.1 were not repeated. The 45 windows over the four
-  SRAMs are never drawn, since the SRAMs have no layout.
+- The grade's release 1.2 is not signed off. Its ECO stage on the release
+  clone ended with 31 routing markers after the route of a split net, where
+  the router had found a pin without access and dropped a cell's wires. The
+  stage now routes again where markers remain (33b6887); that fix was run on
+  the grade but had not given a signed-off layout when this release was
+  recorded. Release 1.1's grade stays the one to place.
+- The 1.0 GHz block has 5,274 hold buffers against the planned 5,120, and
+  its own skew is 75.9 ps against the 80 ps limit (72.6 ps in release 1.1).
+  In build 2 the grade's leakage at TT was 0.609 mW against the planned
+  0.600 mW, because its route left fewer paths with room over the 20 ps
+  margin for threshold recovery. No second attempt was made at either.
+- Every power figure rests on the kit's abstract SRAM view, whose clock
+  energy does not depend on the enable. With a macro whose clock energy
+  followed its enable, the SRAM clock gates would save nothing, and the
+  block would stay near release 1.1's power.
+- Hold buffers are fixed at their cause only where the plan found one to
+  fix. Of release 1.1's 4,589, only 1,171 sat in chains that sign-off would
+  fail without them; the rest answer the clock tree and route stages' hold
+  margins on estimated parasitics (`runs/power_baseline.rst`).
+- The detailed router does not repeat exactly between builds on 8 threads
+  (`runs/repeat_1000.rst`), so a rebuild can differ from the release by a few
+  nets and a few tenths of a picosecond.
+- DRC judges windows of 10 um. On the 1.0 GHz release layout, sign-off's
+  draw and 6 of the 13 seeded draws that covered release 1.0.1 judged 137
+  of the 153 drawable windows; the other 7 draws were stopped at the
+  release's deadline. The 45 windows over the four SRAMs are never drawn,
+  since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are
   estimates. The grade holds 25 ps of setup beyond the 10% derate on them,
@@ -154,6 +180,8 @@ database (`make early`). The grade's placement, floorplan check and early
 sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
 CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
 threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
+A clean-clone trial of `.ci/run` at 8b6ae92 passed in 13.4 minutes at 2
+threads, beside the release build.
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as
@@ -182,6 +210,9 @@ the grade into `build/flow_1100`. Any flow target runs for the grade as
 | `scripts/grade_cells.tcl` | every SLVT cell and repair buffer of a layout, with the worst setup path through it |
 | `make eco-warm-model`, `make eco-warm-review` | the withdrawn warm start's model, cases and figures, and its review's runs, on a patched copy in `build/eco/warm_start` |
 | `$PYTHON_EXE scripts/drc_windows.py build/signoff/brx build/signoff/drc_seedK ...` | the windows that each DRC draw judged, their union and the windows never judged |
+| `scripts/workload_profile.py`, `scripts/power_window.py` | the workload's mix and every clock gate's enable share from an RTL run; gate-level activity of a final netlist and its power for the whole run and a payload window |
+| `scripts/power_split.py`, `scripts/power_split.tcl` | sign-off's power by group, unit and repair class, and leakage by threshold at one corner |
+| `scripts/hold_buffers.tcl`, `scripts/vt_recovery_study.tcl` | hold buffers by endpoint class with the slack without them; each SLVT cell's slack with its LVT twin |
 
 Tools the project needs: `signoff` (the sign-off command), Yosys with
 read_slang, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, and

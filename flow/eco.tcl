@@ -376,14 +376,6 @@ if {![llength $touched]} {
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
 
-  # Route again where violations remain. On release 1.2's first grade
-  # build, a route that dropped a cell's wires for DRT-1231 ended with 31
-  # spacing and short markers around them.
-  for {set pass 1} {$violations && $pass <= 2} {incr pass} {
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco: $violations violations after repair pass $pass"
-  }
   if {$violations} {
     write_db $flow_dir/7_eco_failed.odb
     error "eco: $violations violations remain, see $report_dir/7_eco_drc.rpt"

@@ -9,9 +9,9 @@ section "Power and area recovery", reviewed as P1 to P7). The function,
 outline, pins and limits are release 1.1's.
 
 The 1.0 GHz block is signed off at commit 8b6ae92. The grade's layout of that
-commit is not signed off yet: its ECO stage failed (below), and its rebuild
-from the ECO stage at 33b6887 had not ended when this record was written, so
-release 1.1's grade (41e02c9) stays the grade to place.
+commit is not signed off: its ECO stage failed (below), and a further
+detailed route over its markers left them all, so release 1.1's grade
+(41e02c9) stays the grade to place.
 
 Builds
 ------
@@ -42,8 +42,10 @@ The release took three builds.
    316.9 ps of slew was split, the router then found a pin without access
    (DRT-1231) on a context-store flop, and the second route, with that
    cell's wires dropped, ended with 31 markers (27 metal spacing, 3
-   end-of-line, 1 short). The stage now routes again, up to twice, where
-   markers remain (33b6887).
+   end-of-line, 1 short). A further ``detailed_route`` over them, up to
+   twice, was tried at 33b6887 on the same clone from the final stage's
+   database: its first pass left all 31 markers, so it was stopped and taken
+   out of the stage again.
 
 The lines of each run are in ``runs/excerpts/release_1_2_signoff.txt``, and
 the power split before and after in ``runs/excerpts/release_1_2_power.txt``.
@@ -178,7 +180,7 @@ What was not run
 ----------------
 
 - The grade's release 1.2: its ECO stage, sign-off, ``--release`` run, views
-  and ``views-compare`` on the layout of 8b6ae92 or 33b6887.
+  and ``views-compare``, which wait for a way through its ECO route.
 - ``make backend-check-broken`` and ``make views-compare-broken`` on the
   release layouts. They ran on build 2's layouts, where every check failed on
   its bad input, the scan description writer's guard among them.

@@ -31,8 +31,7 @@ and `make views-compare` found its views equal to release 1.1's in outline,
 pins and pin order. At TT on the sign-off workload it draws 32.48 mW against
 41.62 mW in release 1.1, 22.0% less. The grade `brx_1100` of release 1.2 is
 not signed off: its ECO stage failed on that clone (31 routing markers after
-a split net's route), and the fix (33b6887) has not yet given a signed-off
-layout. An earlier build of both grades, whose pins had moved, drew 34.98 mW
+a split net's route), and a further detailed route over them left all 31. An earlier build of both grades, whose pins had moved, drew 34.98 mW
 for the grade against 45.15 mW, 22.5% less, with SIGNOFF PASS. Until the
 grade's release 1.2 is signed off, release 1.1's grade (commit 41e02c9) is
 the grade to place. The record is `runs/release_1_2.rst`, and every figure
@@ -100,10 +99,9 @@ that the release runs recorded.
 
 - The grade's release 1.2 is not signed off. Its ECO stage on the release
   clone ended with 31 routing markers after the route of a split net, where
-  the router had found a pin without access and dropped a cell's wires. The
-  stage now routes again where markers remain (33b6887); that fix was run on
-  the grade but had not given a signed-off layout when this release was
-  recorded. Release 1.1's grade stays the one to place.
+  the router had found a pin without access and dropped a cell's wires. A
+  further detailed route over the markers, tried at 33b6887 and taken out
+  again, left all 31. Release 1.1's grade stays the one to place.
 - The 1.0 GHz block has 5,274 hold buffers against the planned 5,120, and
   its own skew is 75.9 ps against the 80 ps limit (72.6 ps in release 1.1).
   In build 2 the grade's leakage at TT was 0.609 mW against the planned

@@ -375,7 +375,6 @@ if {![llength $touched]} {
   }
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
-
   if {$violations} {
     write_db $flow_dir/7_eco_failed.odb
     error "eco: $violations violations remain, see $report_dir/7_eco_drc.rpt"

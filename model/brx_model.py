@@ -250,9 +250,12 @@ class ContextStore:
         for context in contexts:
             self.valid[context] = False
 
-    def save(self, context, word):
+    def save(self, context, word, cancelled=False):
+        # A save after the burst's own snapshot invalidated its context
+        # writes the word but leaves the context invalid
         self.words[context] = pack_context(word, self.taps)
-        self.valid[context] = True
+        if not cancelled:
+            self.valid[context] = True
 
     def load(self, context):
         if not self.valid[context]:
@@ -567,7 +570,7 @@ class Engine:
         # collect takes none and its writes and invalidates wait for the next
         config, invalidates = self.ring.snapshot()
         self.store.invalidate(invalidates)
-        return config
+        return config, invalidates
 
     def apply_events(self, events):
         # Reset events act after the burst they cut
@@ -600,7 +603,7 @@ class Engine:
                 return position
 
         # Take the snapshot, estimate the tone and load the context
-        config = self.take_snapshot()
+        config, invalidates = self.take_snapshot()
         trace.config = config
         trace.tone = estimate_tone(tone_fft(fft_input(collect)), config.window)
         stored = self.store.load(context)
@@ -648,7 +651,7 @@ class Engine:
             frequency = wrap(trace.tone.frequency + (tracking.integrator >> 6), 16)
             trace.saved = ContextWord([list(tap) for tap in tracking.taps], frequency,
                                       tracking.integrator, tracking.phase)
-            self.store.save(context, trace.saved)
+            self.store.save(context, trace.saved, cancelled=context in invalidates)
         self.apply_events(events)
         return position
 

@@ -376,8 +376,22 @@ def test_invalidate_and_core_reset_clear_valid_bits():
     engine = brx_model.run(beats, operations)
     loaded = [trace.loaded_valid for trace in engine.bursts]
     saved = [trace.saved is not None for trace in engine.bursts]
-    assert loaded == [False, False, True, False, True]
+    assert loaded == [False, False, False, False, True]
     assert saved == [True, True, False, True, True]
+
+
+def test_invalidate_at_own_snapshot_cancels_the_save():
+    operations = [brx_model.RingOperation(1, brx_model.ADDRESS_INVALIDATE, 1),
+                  brx_model.RingOperation(4, brx_model.ADDRESS_INVALIDATE, 1)]
+    beats = []
+    for context in (1, 1, 1, 2, 2, 2):
+        beats += plain_beats(2050, context)
+    engine = brx_model.run(beats, operations)
+    loaded = [trace.loaded_valid for trace in engine.bursts]
+    saved = [trace.saved is not None for trace in engine.bursts]
+    assert loaded == [False, False, False, False, True, True]
+    assert saved == [True] * 6
+    assert not engine.store.valid[1] and engine.store.valid[2]
 
 
 def test_a_dropped_burst_takes_no_snapshot():

@@ -430,9 +430,14 @@ module brx_config #(
                                    !(waiting && $past(waiting && acknowledge_sync, 7)))
     else $error("snapshot attempt undecided seven cycles after the acknowledge");
 
-  // Check that the request rises exactly at the FFT entry
+  // Check that the request rises at the FFT entry
+  // A ring reset can leave an attempt undecided at the next entry. Its
+  // request then stays high for the new burst, or falls if the grant is seen
+  // at the entry edge itself, since the new burst is not yet in the FFT.
   request_at_entry: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-                                     fft_entry |=> request && !$past(request))
+                                     fft_entry |=> (request && !$past(request))
+                                                   || (request && $past(waiting && !acknowledge_sync))
+                                                   || (!request && $past(waiting && acknowledge_sync)))
     else $error("a burst entered the FFT without raising the request");
 
   request_only_at_entry: assert property (@(posedge core_clk) disable iff (!core_rst_n)

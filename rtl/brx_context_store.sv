@@ -10,6 +10,7 @@ module brx_context_store #(
   input  logic                     read_slot,
   input  logic                     capture_slot,
   input  logic                     write_slot,
+  input  logic                     fft_entry,
   input  logic                     invalidate_apply,
   input  logic [63:0]              invalidate_mask,
   input  logic                     invalidate_all,
@@ -148,12 +149,27 @@ module brx_context_store #(
 
   assign load_phase = stage_word0[PHASE_LOW +: 16];
 
+  // Cancel the save of a burst whose own snapshot invalidated its context
+  // The snapshot applies invalidates before the load, and the invalidate must
+  // still win over this burst's save.
+  logic save_cancelled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_cancelled <= 1'b0;
+    end else if (fft_entry) begin
+      save_cancelled <= 1'b0;
+    end else if (invalidate_apply) begin
+      save_cancelled <= invalidate_all || invalidate_mask[context_index];
+    end
+  end
+
   // Valid bits
   logic [63:0] valid_next;
 
   always_comb begin
     valid_next = valid;
-    if (write_slot) begin
+    if (write_slot && !save_cancelled) begin
       valid_next[context_index] = 1'b1;
     end
     if (invalidate_apply) begin

@@ -77,6 +77,8 @@ module brx_engine #(
   end
 
   // Keep the replicated stages apart, since each one drives its own unit.
+  // burst_ready and sym_valid also take their branch stage, so that they are
+  // low one edge before their units reset and no transfer lands as it acts.
   for (genvar b = 0; b < 2; b++) begin : g_core_branch
     (* keep *)
     always_ff @(posedge core_clk) begin
@@ -117,6 +119,7 @@ module brx_engine #(
   localparam int FIFO_DEPTH = 4;
 
   logic                       input_reset;
+  logic                       input_reset_ahead;
   logic                       port_valid;
   logic                       port_open;
   beat_t                      port_input;
@@ -139,6 +142,7 @@ module brx_engine #(
   logic                       ready_next;
 
   assign input_reset = core_reset[UNIT_INPUT];
+  assign input_reset_ahead = core_reset_branch[UNIT_INPUT / (CORE_UNITS / 2)];
 
   // Port registers
   always_ff @(posedge core_clk) begin
@@ -245,7 +249,7 @@ module brx_engine #(
   // Decide ready one cycle ahead
   // Count the beat that the current ready may still let in, so that the FIFO
   // always has room for it, and let no more than 128 beats into collect.
-  assign ready_next = input_open
+  assign ready_next = input_reset_ahead && input_open
                       && {1'b0, fifo_count_next} + {3'd0, burst_ready} <= 4'd3
                       && {1'b0, collect_count} + {6'd0, fifo_count} + {8'd0, push}
                          + {8'd0, burst_ready} <= 9'd127;
@@ -435,6 +439,7 @@ module brx_engine #(
     .read_slot        (read_slot),
     .capture_slot     (capture_slot),
     .write_slot       (write_slot),
+    .fft_entry        (fft_entry),
     .invalidate_apply (invalidate_apply),
     .invalidate_mask  (invalidate_mask),
     .invalidate_all   (invalidate_all),
@@ -636,6 +641,7 @@ module brx_engine #(
   brx_output u_output (
     .clk         (core_clk),
     .rst_n       (core_reset[UNIT_OUTPUT]),
+    .rst_ahead_n (core_reset_branch[UNIT_OUTPUT / (CORE_UNITS / 2)]),
     .scan_en     (scan_en),
     .advance     (advance),
     .tag6        (tag6),

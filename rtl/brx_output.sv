@@ -2,6 +2,7 @@
 module brx_output (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_ahead_n,
   input  logic            scan_en,
   input  logic            advance,
   input  brx_pkg::tag_t   tag6,
@@ -70,6 +71,8 @@ module brx_output (
   // Both next states are built from registers and early inputs, and
   // sym_ready only picks one in front of each register. The synchronous
   // reset is folded into both, so that the select stays the last gate.
+  // sym_valid falls at the reset's branch stage, one edge before the rest of
+  // the unit resets, so that no symbol is taken as the reset acts.
 
   // Next state when the offered symbol is taken or none is offered
   always_comb begin
@@ -89,6 +92,9 @@ module brx_output (
       count_taken = 2'd0;
       offered_taken = '0;
     end
+    if (!rst_ahead_n) begin
+      valid_taken = 1'b0;
+    end
   end
 
   // Next state when sym_ready is low. The skid entries have no reset, so
@@ -104,7 +110,7 @@ module brx_output (
       skid_second_waiting = arriving && skid_count != 2'd0 ? incoming : skid_second;
     end
     if (sym_valid && rst_n) begin
-      valid_waiting = 1'b1;
+      valid_waiting = rst_ahead_n;
       count_waiting = skid_count + {1'b0, arriving};
       offered_waiting = offered;
     end

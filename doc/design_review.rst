@@ -73,8 +73,10 @@ First round
        that burst's save.
      - medium
      - Invalidates are applied to the valid bits only at a configuration
-       snapshot, which never falls between a burst's load and its save, so
-       the invalidate always wins.
+       snapshot, which never falls between a burst's load and its save. An
+       invalidate that the burst's own snapshot applies to its context also
+       keeps that burst's save from setting the valid bit, so the invalidate
+       always wins.
      - ``ring`` run, invalidates placed in collect, FFT, training, payload and
        the save cycle
    * - R7

@@ -198,8 +198,9 @@ Either reset may be asserted alone at any time. A core reset loses the burst
 in flight and leaves every context invalid, and the configuration is the
 reset default until the next burst's snapshot. A ring reset sets the
 configuration registers to their defaults, and the burst in flight keeps the
-configuration it has. ``burst_ready`` and ``sym_valid`` are low while the
-core reset acts, and the first beat can be taken at the fifth edge after
+configuration it has. ``burst_ready`` and ``sym_valid`` fall after the third
+edge that samples ``core_rst_n`` low, so that no beat or symbol is taken while
+the core reset acts, and the first beat can be taken at the fifth edge after
 ``core_rst_n`` rises.
 
 Scan

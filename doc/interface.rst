@@ -50,7 +50,8 @@ A beat is taken at an edge of ``core_clk`` where ``burst_valid`` and
 in every phase of a burst, and the result does not change. ``burst_ready`` is
 a register. It is high whenever the four-entry input FIFO and the port
 register can take one more beat, so it falls once the FIFO has filled while
-the engine holds the input for the FFT, the load and the drain. It is low while
+the engine holds the input for the FFT, the load and the drain. It falls after
+the third edge that samples ``core_rst_n`` low, so that no beat is taken while
 the core reset acts, and the first beat after a core reset can be taken at the
 fifth edge after ``core_rst_n`` rises.
 
@@ -62,9 +63,12 @@ high. ``sym_ready`` may fall at any time. The output skid buffer then holds up
 to two symbols, and the pipeline stops one cycle later. No symbol is lost or
 repeated, and the symbols are exactly those of an unstalled run. While
 ``sym_valid`` is low, ``sym_x_*``, ``sym_y_*``, ``sym_first``, ``sym_last`` and
-``sym_context`` hold the last symbol that was offered, or zero after a core
-reset. With ``sym_ready`` held
+``sym_context`` hold the last symbol that was offered. With ``sym_ready`` held
 high, one symbol is offered every cycle of the payload that has an input beat.
+
+``sym_valid`` falls after the third edge that samples ``core_rst_n`` low, so
+that no symbol is taken while the core reset acts. The other ``sym_*`` outputs
+read zero after the fourth edge, until the first symbol after the reset.
 
 Configuration ring
 ------------------
@@ -162,9 +166,16 @@ requests                                               outcome
 =====================================================  ==============================================
 a save and a read of the same context                  cannot meet: the next burst's collect starts
                                                        after the save, and the read follows collect
-an invalidate and a save of the same context           the invalidate wins: it is applied to the
-                                                       valid bits after the save, at the next
-                                                       snapshot, whatever phase it arrived in
+an invalidate and a save of the same context           the invalidate wins, whatever phase it
+                                                       arrived in. One taken after the grant of the
+                                                       burst's snapshot is applied to the valid
+                                                       bits at the next snapshot, after the save.
+                                                       One that the burst's own snapshot applies,
+                                                       whether taken in its collect or before its
+                                                       start beat, makes the burst load the
+                                                       initial taps, and its save then leaves the
+                                                       context invalid. An invalidate of every
+                                                       context does the same to any burst
 a ring write and the configuration snapshot            the write is in the snapshot only if its
                                                        byte 3 was taken before the granting edge,
                                                        the third or fourth ``ring_clk`` edge after

@@ -689,7 +689,13 @@ never affected. A burst dropped in collect never requests, and a burst that
 gives its attempt up keeps the configuration it has.
 
 A ring write or invalidate therefore takes effect from the first burst whose
-snapshot is granted after the frame's last byte. The grant comes at the third
+snapshot is granted after the frame's last byte. An invalidate that a burst's
+own snapshot applies to the burst's context, or to every context, also keeps
+that burst's save from setting the valid bit, so that the next burst on the
+context starts from the initial taps as well. The context store records this
+at the snapshot and clears the record at the next FFT entry. It holds for an
+invalidate taken before the burst's start beat as for one taken in its
+collect. The grant comes at the third
 or fourth ``ring_clk`` edge after the ``core_clk`` edge that enters the FFT,
 depending on the phase of the two clocks, and a write whose byte 3 is taken at
 the granting edge or later goes to the next snapshot.
@@ -710,8 +716,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
 clocks. Each is registered at the port and distributed through two further
 register stages, so it acts three cycles after the port, at both its edges.
-``burst_ready`` and ``sym_valid`` fall after the third edge that samples
-``core_rst_n`` low. After ``core_rst_n`` rises, the first beat can be taken at
+``burst_ready`` and ``sym_valid`` are cleared from the second stage, so that
+they fall after the third edge that samples ``core_rst_n`` low, one edge
+before the units reset, and no beat or symbol is taken while the reset acts. After ``core_rst_n`` rises, the first beat can be taken at
 the fifth edge. After ``ring_rst_n`` rises, the first ring byte that the node
 takes is the one sampled at the fourth edge.
 
@@ -729,8 +736,7 @@ While the core reset is asserted, every register clock gate is forced open,
 so that the synchronous reset reaches gated state even when the stall is set,
 and every SRAM enable is held low. The SRAMs' own clock gates (release 1.2)
 take that enable, so they are closed during reset, which holds no SRAM state
-that the function reads. ``burst_ready`` and ``sym_valid`` are low from the
-first edge that sees the reset until the reset has ended. After a core reset
+that the function reads. After a core reset
 every context is invalid and the active configuration is the reset default
 until the next snapshot. After a ring reset the configuration registers hold
 their defaults. Either side alone may be reset at any time, and the

@@ -2,9 +2,15 @@ Interface
 =========
 
 The engine has two streaming ports on ``core_clk``, the burst input and the
-symbol output, and a configuration ring on ``ring_clk``. Every input goes to a
-register at the port and every output comes from one, except ``sym_ready``,
-which also selects the output skid buffer.
+symbol output, and a configuration ring on ``ring_clk``. Every output comes
+from a register, and every input goes to a register at the port, except these,
+which also reach logic before any register:
+
+* ``sym_ready``, which selects the next state of the output skid buffer
+* ``ring_in_data`` and ``ring_in_frame``, which reach the frame decode, the
+  register write enable and data, the configuration registers' clock gate
+  enables and the read byte select
+* ``scan_en``, which goes to the test enable of every clock gate
 
 Ports
 -----
@@ -46,12 +52,26 @@ Burst input
 -----------
 
 A beat is taken at an edge of ``core_clk`` where ``burst_valid`` and
-``burst_ready`` are both high. ``burst_valid`` may fall between any two beats,
-in every phase of a burst, and the result does not change. ``burst_ready`` is
-a register. It is high whenever the four-entry input FIFO and the port
-register can take one more beat, so it falls once the FIFO has filled while
-the engine holds the input for the FFT, the load and the drain. It falls after
-the third edge that samples ``core_rst_n`` low, so that no beat is taken while
+``burst_ready`` are both high. ``burst_valid`` may fall at any edge, also while
+a beat is offered and not yet taken, and only a beat that is taken counts.
+Gaps between beats, in any phase of a burst, do not change the result.
+
+``burst_ready`` is a register, decided one cycle ahead from the burst phase and
+the FIFO. It is high in idle, collect, training and payload, and from three
+load slots before training, while the four-entry input FIFO has room for one
+more beat besides the one that the present ``burst_ready`` may still let in.
+It is low while the engine holds the input, whatever the FIFO holds, so that
+no beat is banked:
+
+* from the taking of beat 127 until three load slots before training. At full
+  rate the input waits 1,092 or 1,093 cycles between beats 127 and 128.
+* for nine cycles through the drain and the save, which begin two or three
+  cycles after a burst's last beat is taken.
+
+In collect it lets no beat beyond beat 127 in. With beats 0 to 126 taken and
+none offered, it is therefore low every other cycle while beat 127 is awaited.
+
+``burst_ready`` falls after the third edge that samples ``core_rst_n`` low, so that no beat is taken while
 the core reset acts, and the first beat after a core reset can be taken at the
 fifth edge after ``core_rst_n`` rises.
 
@@ -63,8 +83,10 @@ high. ``sym_ready`` may fall at any time. The output skid buffer then holds up
 to two symbols, and the pipeline stops one cycle later. No symbol is lost or
 repeated, and the symbols are exactly those of an unstalled run. While
 ``sym_valid`` is low, ``sym_x_*``, ``sym_y_*``, ``sym_first``, ``sym_last`` and
-``sym_context`` hold the last symbol that was offered. With ``sym_ready`` held
-high, one symbol is offered every cycle of the payload that has an input beat.
+``sym_context`` hold the last symbol that was offered. An offered symbol stays
+on ``sym_*``, with ``sym_valid`` high, until it is taken or a core reset lowers
+``sym_valid``. With ``sym_ready`` held high, one symbol is offered every cycle
+of the payload that has an input beat.
 
 ``sym_valid`` falls after the third edge that samples ``core_rst_n`` low, so
 that no symbol is taken while the core reset acts. The other ``sym_*`` outputs
@@ -93,10 +115,12 @@ the edge that takes byte 3. A read frame for this node is forwarded with bytes
 2 and 3 replaced by the register's value. Frames for other nodes pass
 unchanged. Bits 3:1 of byte 0 are ignored.
 
-The ring reset acts three ``ring_clk`` edges after the port at both its edges.
-While it acts, the node takes no frame and drives ``ring_out_data`` and
-``ring_out_frame`` low. The first byte taken after a reset is the one sampled
-at the fourth edge after ``ring_rst_n`` rises.
+The ring reset acts three ``ring_clk`` edges after the port at both its edges,
+and the node takes no frame while it acts. ``ring_out_data`` and
+``ring_out_frame`` are low after the fourth edge that samples ``ring_rst_n``
+low, so the byte sampled at the third is still forwarded. They stay low until
+the fourth edge after ``ring_rst_n`` rises, which forwards the byte that it
+samples. That byte is the first that the node takes.
 
 Registers
 ---------
@@ -132,7 +156,8 @@ The ring side registers are the storage, and the core keeps one active copy
 of them for the burst in progress. Each burst that enters the FFT requests one
 snapshot through a four-phase request and acknowledge, each behind a two-flop
 synchronizer. The core raises the request at the ``core_clk`` edge that enters
-the FFT. The ring side grants it by raising the acknowledge at the third or
+the FFT, which is the edge that pops beat 127 from the input FIFO, at the
+earliest the second edge after the edge that takes it. The ring side grants it by raising the acknowledge at the third or
 fourth ``ring_clk`` edge after that edge, depending on the phase of the two
 clocks.
 

@@ -306,6 +306,9 @@ start on beat 2,048                      as a start in the payload: beat 2,047
 =======================================  ==========================================
 
 A one-cycle burst (start and end on one beat) is an end within beats 0 to 127.
+A beat with both start and end in training or the payload is handled as a
+start: it is not popped, the burst ends as for a start there, and the beat then
+begins a one-beat burst, which is dropped.
 The start beat that ends a burst stays at the FIFO head and begins the next
 burst after the save.
 
@@ -961,8 +964,12 @@ registers of the LMS update loop.
 Output stage
 ~~~~~~~~~~~~
 
-``sym_ready`` is the one input that passes through logic. It reaches 123
-endpoints (``sym_valid``, the skid count, the offered symbol and both skid
+``sym_ready`` is the one streaming input that passes through logic.
+``ring_in_data`` and ``ring_in_frame`` also reach logic before a register (the
+frame decode, the write enable and data, the configuration registers' clock
+gate enables and the read byte select) on the 4 ns ``ring_clk``, and
+``scan_en`` goes to the test enable of every clock gate. ``sym_ready`` reaches
+123 endpoints (``sym_valid``, the skid count, the offered symbol and both skid
 entries) and arrives 500 ps after the mean clock arrival, so it had 331 ps
 and four to six cells through ``offer_free`` in 1.0.1. The output stage now
 computes both next states of each of these registers from registers and the

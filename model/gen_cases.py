@@ -318,8 +318,9 @@ def ring(taps=brx_model.TAPS):
     write(operations, 0, 0x07, 0x1234)
     write(operations, 0, brx_model.ADDRESS_TAP_BASE + 8 * taps, 0x0123)
 
-    # Invalidate the in-flight context after each snapshot
-    for burst_index in range(1, 6):
+    # Invalidate the in-flight context after each of the first four
+    # snapshots. Burst 5 then saves, and burst 6 reads its save.
+    for burst_index in range(1, 5):
         write(operations, burst_index, brx_model.ADDRESS_INVALIDATE, 10)
 
     # Change the configuration in the middle of burst 2
@@ -461,6 +462,7 @@ def check(case):
     if case.name == "ring":
         if without_operations(case, lambda op: op.address != brx_model.ADDRESS_INVALIDATE) == symbols:
             problems.append("output does not depend on the invalidates")
+        problems.extend(warm_load_problems(engine))
         if without_operations(case, lambda op: op.burst != 3) == symbols:
             problems.append("output does not depend on the mid-burst configuration change")
         problems.extend(lone_write_coverage(case.operations))
@@ -491,6 +493,12 @@ def check(case):
         if without_operations(case, lambda op: op not in core) == symbols:
             problems.append("output does not depend on the core resets")
     return problems
+
+
+def warm_load_problems(engine):
+    if not any(trace.loaded_valid for trace in engine.bursts):
+        return ["no burst loads a saved context"]
+    return []
 
 
 def faulty_fft_run(case):

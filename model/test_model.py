@@ -494,6 +494,13 @@ def test_case_checks_reject_a_weak_saturate_case():
     assert "no tap accumulator reaches +2047" in gen_cases.check(case)
 
 
+def test_case_checks_reject_a_ring_case_without_a_warm_load():
+    case = gen_cases.ring()
+    case.operations.append(brx_model.RingOperation(5, brx_model.ADDRESS_INVALIDATE, 10))
+    case.run()
+    assert gen_cases.warm_load_problems(case.engine) == ["no burst loads a saved context"]
+
+
 def test_ring_case_writes_each_tap_part_alone():
     # The ring case's lone writes cover both parts of every tap, and the check
     # names a part that loses its lone write, or whose write gets a partner

@@ -11,6 +11,13 @@ import channel
 CASES_PATH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MAX_BEATS = 24000
 
+# Bits of an INVALIDATE operation's data that the node ignores and the
+# testbench reads as a request for the frame's place: bit 15 inside the
+# snapshot transfer of the burst before, bit 14 in the group's own collect
+# after beat 60
+SNAPSHOT_REQUEST = 0x8000
+COLLECT_REQUEST = 0x4000
+
 
 @dataclasses.dataclass
 class Case:
@@ -251,6 +258,16 @@ def booth_row_burst(context):
 def backtoback():
     rng = numpy.random.default_rng(303)
     case = Case("backtoback")
+
+    # Bursts 0 to 2 on context 6: an invalidate of context 6 taken in the
+    # collect of burst 1 keeps its save from marking the context valid again,
+    # so that burst 2 loads the initial taps
+    returning = Onu(numpy.random.default_rng(304), 6, -3 / 32)
+    write(case.operations, 1, brx_model.ADDRESS_INVALIDATE, COLLECT_REQUEST | 6)
+    for payload in (20, 20, 40):
+        burst = returning.burst(payload)
+        case.add(burst.beats, burst.truth)
+
     onu = Onu(rng, 7, -1 / 8)
     neighbour = Onu(rng, 8, 1 / 16)
     for payload in (150, 90, 120, 110):
@@ -338,9 +355,9 @@ def ring(taps=brx_model.TAPS):
     # Invalidate everything before burst 7
     write(operations, 7, brx_model.ADDRESS_INVALIDATE, 0x0100)
 
-    # Invalidate context 11 inside burst 9's snapshot transfer; bit 15 asks the
-    # bench to send it there, and either outcome leaves burst 10 on initial taps
-    write(operations, 10, brx_model.ADDRESS_INVALIDATE, 0x8000 | 11)
+    # Invalidate context 11 inside burst 9's snapshot transfer, which leaves
+    # burst 10 on the initial taps either way
+    write(operations, 10, brx_model.ADDRESS_INVALIDATE, SNAPSHOT_REQUEST | 11)
 
     for payload in (48, 40, 56, 44, 52, 36, 40, 48):
         burst = onu.burst(payload)
@@ -488,6 +505,8 @@ def check(case):
             problems.append(f"burst {last} output does not depend on bit 2 of digit 2's row in d_re * w_im")
     if case.name in ("ring", "resets") and not wide_window_neutral(engine, case.beats):
         problems.append("a search window of 128 bins or more changes a tone estimate")
+    if case.name == "backtoback":
+        problems.extend(collect_invalidate_problems(case))
     if case.name == "resets":
         core = [op for op in case.operations if op.address in (brx_model.EVENT_CORE_RESET, brx_model.EVENT_BOTH_RESETS)]
         if without_operations(case, lambda op: op not in core) == symbols:
@@ -499,6 +518,47 @@ def warm_load_problems(engine):
     if not any(trace.loaded_valid for trace in engine.bursts):
         return ["no burst loads a saved context"]
     return []
+
+
+def collect_invalidates(operations):
+    return [operation for operation in operations
+            if operation.address == brx_model.ADDRESS_INVALIDATE and operation.data & COLLECT_REQUEST]
+
+
+def run_with_every_save_valid(case):
+    # Run the case again with a save that always sets its context's valid bit
+    save = brx_model.ContextStore.save
+    brx_model.ContextStore.save = lambda store, context, word, cancelled=False: save(store, context, word)
+    try:
+        return brx_model.run(case.beats, case.operations)
+    finally:
+        brx_model.ContextStore.save = save
+
+
+def collect_invalidate_problems(case):
+    # An invalidate in a burst's own collect names the burst's context, which
+    # a save made valid, the burst is saved, and the next burst on the context
+    # loads the initial taps and shows it
+    engine = case.engine
+    problems = []
+    operations = collect_invalidates(case.operations)
+    if not operations:
+        return ["no invalidate in a burst's own collect"]
+    uncancelled = run_with_every_save_valid(case)
+    for operation in operations:
+        burst = engine.bursts[operation.burst]
+        following = [trace for trace in engine.bursts[operation.burst + 1:] if trace.context == burst.context]
+        name = f"the invalidate in burst {burst.index}'s collect"
+        if operation.data & 0x100 or operation.data & 63 != burst.context:
+            problems.append(f"{name} does not name the burst's own context")
+        unwritten = brx_model.run(case.beats, [other for other in case.operations if other is not operation])
+        if not unwritten.bursts[burst.index].loaded_valid or burst.saved is None:
+            problems.append(f"burst {burst.index} would not load a saved context without {name}, or is not saved")
+        if not following or following[0].loaded_valid or following[0].symbol_count == 0:
+            problems.append(f"no burst after {name} loads the initial taps and gives output")
+        elif burst_symbols(uncancelled, following[0].index) == burst_symbols(engine, following[0].index):
+            problems.append(f"burst {following[0].index}'s output does not show {name}")
+    return problems
 
 
 def faulty_fft_run(case):

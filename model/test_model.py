@@ -501,6 +501,16 @@ def test_case_checks_reject_a_ring_case_without_a_warm_load():
     assert gen_cases.warm_load_problems(case.engine) == ["no burst loads a saved context"]
 
 
+def test_case_checks_reject_a_collect_invalidate_of_another_context():
+    case = gen_cases.backtoback()
+    request = case.operations[0]
+    case.operations = [brx_model.RingOperation(request.burst, request.address, gen_cases.COLLECT_REQUEST | 7)]
+    case.run()
+    assert gen_cases.collect_invalidate_problems(case) == [
+        "the invalidate in burst 1's collect does not name the burst's own context",
+        "no burst after the invalidate in burst 1's collect loads the initial taps and gives output"]
+
+
 def test_ring_case_writes_each_tap_part_alone():
     # The ring case's lone writes cover both parts of every tap, and the check
     # names a part that loses its lone write, or whose write gets a partner

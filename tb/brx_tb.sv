@@ -74,6 +74,9 @@ module brx_tb;
   localparam int OFFSET_LOW = -6;
   localparam int OFFSET_HIGH = 16;
 
+  // Requests that the case makes of the bench
+  localparam int COLLECT_REQUEST_BEAT = 60;
+
   // With the FIFO empty, a beat is popped two edges after the edge that takes
   // it. From the pop of beat 127, FFT stage 7 begins 939 edges later and the
   // load phase 1,073 edges later, and the context word, or the initial taps,
@@ -350,6 +353,9 @@ module brx_tb;
   // Ring actions timed against the FFT entry of one burst, whose beat 127 is
   // held until the entry falls in place
   int  snapshot_op_of_group [BURST_CAPACITY + 1];
+  bit  collect_op_of_group [BURST_CAPACITY + 1];
+  int  collect_ops;
+  int  collect_ops_sent;
   int  timed_kind [BURST_CAPACITY];
   int  timed_offset [BURST_CAPACITY];
   int  timed_stage;
@@ -872,6 +878,7 @@ module brx_tb;
     event_count = 0;
     for (int g = 0; g <= burst_count; g++) begin
       snapshot_op_of_group[g] = -1;
+      collect_op_of_group[g] = 0;
     end
     for (int i = 0; i < ring_count; i++) begin
       op_burst[i] = int'(ring_table[i][31:24]);
@@ -914,6 +921,15 @@ module brx_tb;
         end
         snapshot_op_of_group[op_burst[i]] = i;
         op_phase[i] = -2;
+      end else if (op_burst[i] > 0 && op_burst[i] < burst_count && op_address[i] == ADDRESS_INVALIDATE
+                   && op_data[i][14]) begin
+
+        // Bit 14 asks for the frame to go into the group's own collect after
+        // its beat 60 has been taken. It stays out of the phase rotation, so
+        // that the other operations keep their places.
+        collect_op_of_group[op_burst[i]] = 1;
+        collect_ops++;
+        op_phase[i] = 5;
       end else if (op_burst[i] > 0) begin
         kind = op_address[i] == ADDRESS_INVALIDATE ? 1 : 0;
         op_phase[i] = 0;
@@ -1059,6 +1075,8 @@ module brx_tb;
     starve_input = 0;
     starve_end_cycle = 0;
     starved_resets = 0;
+    collect_ops = 0;
+    collect_ops_sent = 0;
     late_burst = -1;
     late_stage = 0;
     late_assert_cycle = 0;
@@ -2238,6 +2256,10 @@ module brx_tb;
     if (starve_payload_resets) begin
       $display("core resets in the payload with the input starved: %0d", starved_resets);
     end
+    if (collect_ops_sent != collect_ops) begin
+      bench_fail($sformatf("%0d of %0d invalidates were sent in their burst's own collect after beat %0d",
+                           collect_ops_sent, collect_ops, COLLECT_REQUEST_BEAT));
+    end
     if (use_late_snapshot && late_stage != 5) begin
       bench_fail($sformatf("the late snapshot of burst %0d did not complete", late_burst));
     end
@@ -2509,6 +2531,24 @@ module brx_tb;
     end else if (listed_register(address) && address < 64) begin
       image_now[address] = register_image(address, frame[15:0]);
     end
+  endtask
+
+  // Check that a collect invalidate's byte 3 goes out after beat 60 of its
+  // burst and before beat 127
+  task automatic check_collect_frame();
+    if (frame_group < 0 || frame_group >= burst_count || !collect_op_of_group[frame_group]
+        || frame_word[23:16] != 8'(ADDRESS_INVALIDATE) || !frame_word[14]) begin
+      return;
+    end
+    if (burst_start_cycle[frame_group] < 0 || burst_accepted[frame_group] <= COLLECT_REQUEST_BEAT + 1
+        || burst_beat127_cycle[frame_group] >= 0) begin
+      bench_error($sformatf("the invalidate for the collect of burst %0d was sent after %0d of its beats",
+                            frame_group, burst_accepted[frame_group]));
+      return;
+    end
+    collect_ops_sent++;
+    $display("cycle %0d: invalidate of context %0d sent in the collect of burst %0d after %0d beats", core_cycle,
+             frame_word[5:0], frame_group, burst_accepted[frame_group]);
   endtask
 
   task automatic count_byte3(input real byte_time);
@@ -2785,7 +2825,12 @@ module brx_tb;
       2: return accepted >= 1000 || finished;
       3: return accepted >= PAYLOAD_BEAT + 16 || finished;
       // Early or late in the group's own collect, which stalls under the ringstall run's tail lows
-      5: return accepted >= (burst % 2 == 0 ? 4 : 100) || finished;
+      5: begin
+        if (collect_op_of_group[burst]) begin
+          return accepted > COLLECT_REQUEST_BEAT + 1 || finished;
+        end
+        return accepted >= (burst % 2 == 0 ? 4 : 100) || finished;
+      end
       // Aim byte 3 of the last frame at the cycle before burst_ready returns
       default: begin
         if (accepted < PAYLOAD_BEAT && !finished) begin
@@ -3095,6 +3140,7 @@ module brx_tb;
       ring_in_data = frame_word[31 - 8 * frame_position -: 8];
       if (frame_position == 3) begin
         take_reference_byte(frame_word);
+        check_collect_frame();
       end
       if (frame_position == 3 && frame_word[24] && frame_word[31:28] == ring_node_id
           && save_watch_burst >= 0 && frame_group == save_watch_burst + 1) begin

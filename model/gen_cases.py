@@ -18,6 +18,10 @@ MAX_BEATS = 24000
 SNAPSHOT_REQUEST = 0x8000
 COLLECT_REQUEST = 0x4000
 
+# Bit 15 of a reset event's data asks the testbench for a reset sequence of
+# its own: core resets that act while a beat and a symbol are offered
+LONG_FORM = 0x8000
+
 
 @dataclasses.dataclass
 class Case:
@@ -399,6 +403,13 @@ def resets():
     for payload in (64, 72, 60, 56, 64, 48):
         burst = onu.burst(payload)
         case.add(burst.beats, burst.truth)
+
+    # Core resets in idle, collect and payload of burst 6, whose context is
+    # never saved, so that its restarts load the initial taps as the model does
+    write(case.operations, 6, brx_model.EVENT_CORE_RESET, LONG_FORM)
+    fresh = Onu(numpy.random.default_rng(607), 4, 1 / 16)
+    burst = fresh.burst(48)
+    case.add(burst.beats, burst.truth)
     return case
 
 
@@ -511,6 +522,7 @@ def check(case):
         core = [op for op in case.operations if op.address in (brx_model.EVENT_CORE_RESET, brx_model.EVENT_BOTH_RESETS)]
         if without_operations(case, lambda op: op not in core) == symbols:
             problems.append("output does not depend on the core resets")
+        problems.extend(long_form_problems(case))
     return problems
 
 
@@ -558,6 +570,23 @@ def collect_invalidate_problems(case):
             problems.append(f"no burst after {name} loads the initial taps and gives output")
         elif burst_symbols(uncancelled, following[0].index) == burst_symbols(engine, following[0].index):
             problems.append(f"burst {following[0].index}'s output does not show {name}")
+    return problems
+
+
+def long_form_problems(case):
+    # Each long form names a burst that reaches the payload on a context that
+    # no burst before it used
+    engine = case.engine
+    problems = []
+    for operation in case.operations:
+        if operation.address < brx_model.EVENT_CORE_RESET or not operation.data & LONG_FORM:
+            continue
+        burst = engine.bursts[operation.burst]
+        if burst.symbol_count == 0:
+            problems.append(f"the long form reset of burst {burst.index} has no payload to act in")
+        if operation.address == brx_model.EVENT_CORE_RESET and any(
+                trace.context == burst.context for trace in engine.bursts[:burst.index]):
+            problems.append(f"burst {burst.index} takes repeated core resets on a context used before")
     return problems
 
 

@@ -511,6 +511,13 @@ def test_case_checks_reject_a_collect_invalidate_of_another_context():
         "no burst after the invalidate in burst 1's collect loads the initial taps and gives output"]
 
 
+def test_case_checks_reject_misplaced_long_forms():
+    case = gen_cases.resets()
+    case.operations = [brx_model.RingOperation(5, brx_model.EVENT_CORE_RESET, gen_cases.LONG_FORM)]
+    case.run()
+    assert gen_cases.long_form_problems(case) == ["burst 5 takes repeated core resets on a context used before"]
+
+
 def test_ring_case_writes_each_tap_part_alone():
     # The ring case's lone writes cover both parts of every tap, and the check
     # names a part that loses its lone write, or whose write gets a partner

@@ -31,12 +31,14 @@ module brx_tb;
   localparam logic [15:0] DEFAULT_STEP_PAYLOAD = 16'h0009;
   localparam logic [15:0] DEFAULT_SEARCH_WINDOW = 16'h0018;
 
-  // A reset passes the port register and two more stages. burst_ready and
-  // sym_valid are low from the fourth edge after the first that samples
-  // core_rst_n low, and burst_ready is high again at the fourth edge after the
-  // first that samples it high. The ring node drops the bytes sampled from the
+  // A reset passes the port register and two more stages. Counting from e1,
+  // the first edge that samples core_rst_n low, burst_ready and sym_valid are
+  // low after e3, so that no transfer lands at e4, where the units and the
+  // symbol outputs reset. burst_ready is high again after the fourth edge that
+  // samples core_rst_n high. The ring node drops the bytes sampled from the
   // third edge after the first low sample of ring_rst_n up to the third edge
   // after its first high sample.
+  localparam int CORE_RESET_CLOSES = 3;
   localparam int CORE_RESET_ACTS = 4;
   localparam int RING_RESET_ACTS = 3;
 
@@ -76,6 +78,8 @@ module brx_tb;
 
   // Requests that the case makes of the bench
   localparam int COLLECT_REQUEST_BEAT = 60;
+  localparam int MOMENT_IDLE = 7;
+  localparam int MOMENT_FLOWING = 8;
 
   // With the FIFO empty, a beat is popped two edges after the edge that takes
   // it. From the pop of beat 127, FFT stage 7 begins 939 edges later and the
@@ -288,6 +292,7 @@ module brx_tb;
   int event_kind [EVENT_CAPACITY];
   int event_data [EVENT_CAPACITY];
   int event_class [EVENT_CAPACITY];
+  bit event_long [EVENT_CAPACITY];
   int event_kind_seen [3];
   int event_index;
   int event_stage;
@@ -308,6 +313,15 @@ module brx_tb;
   bit starve_input;
   int starve_end_cycle;
   int starved_resets;
+
+  // Core resets that act while a beat and a symbol are offered
+  bit edge_offer;
+  bit edge_ready_hold;
+  bit edge_ready_before;
+  bit edge_symbol_before;
+  int edge_events;
+  int edge_offered [3];
+  int edge_symbols;
 
   // Ring reset held across one burst's snapshot
   int late_burst;
@@ -902,8 +916,20 @@ module brx_tb;
         event_burst[event_count] = op_burst[i];
         event_kind[event_count] = kind;
         event_data[event_count] = op_data[i];
-        event_class[event_count] = (seed + 2 * kind + event_kind_seen[kind]) % MOMENT_CLASSES;
-        event_kind_seen[kind]++;
+        event_long[event_count] = op_data[i][15];
+
+        // Bit 15 of an event's data asks for the long form, which takes no
+        // moment class: core resets in idle, collect and payload of a burst
+        // whose context was never saved
+        if (event_long[event_count]) begin
+          if (kind != 0) begin
+            bench_fail($sformatf("ring.hex line %0d asks for a long form of a ring reset", i));
+          end
+          event_class[event_count] = -1;
+        end else begin
+          event_class[event_count] = (seed + 2 * kind + event_kind_seen[kind]) % MOMENT_CLASSES;
+          event_kind_seen[kind]++;
+        end
         burst_events_left[op_burst[i]]++;
         if (event_count > 0 && event_burst[event_count] < event_burst[event_count - 1]) begin
           bench_fail("ring.hex lists reset events out of burst order");
@@ -1075,6 +1101,12 @@ module brx_tb;
     starve_input = 0;
     starve_end_cycle = 0;
     starved_resets = 0;
+    edge_offer = 0;
+    edge_ready_hold = 0;
+    edge_ready_before = 0;
+    edge_symbol_before = 0;
+    edge_events = 0;
+    edge_symbols = 0;
     collect_ops = 0;
     collect_ops_sent = 0;
     late_burst = -1;
@@ -1159,6 +1191,7 @@ module brx_tb;
     for (int i = 0; i < 3; i++) begin
       ready_low_runs[i] = 0;
       event_kind_seen[i] = 0;
+      edge_offered[i] = 0;
     end
     for (int i = 0; i < 4; i++) begin
       tail_low_count[i] = 0;
@@ -1278,11 +1311,56 @@ module brx_tb;
     if (!core_reset_seen) begin
       return 0;
     end
-    if (edge_index < core_reset_first_edge + CORE_RESET_ACTS) begin
+    if (edge_index < core_reset_first_edge + CORE_RESET_CLOSES) begin
       return 0;
     end
     return core_reset_held || edge_index < core_reset_release_edge + CORE_RESET_ACTS;
   endfunction
+
+  // Check that no beat and no symbol is taken at e4 or later while a core
+  // reset acts, with the inputs as the bench drives them for the coming edge
+  task automatic check_reset_transfers();
+    string at;
+    if (!core_logic_in_reset(core_cycle)) begin
+      return;
+    end
+    at = core_reset_held ? $sformatf("e%0d of the core reset", core_cycle - core_reset_first_edge + 1)
+                         : $sformatf("edge %0d after core_rst_n rose", core_cycle - core_reset_release_edge + 1);
+    if (burst_valid === 1'b1 && burst_ready !== 1'b0) begin
+      bench_error($sformatf("a beat is taken at %s", at));
+    end
+    if (sym_ready === 1'b1 && sym_valid !== 1'b0) begin
+      bench_error($sformatf("a symbol is taken at %s", at));
+    end
+  endtask
+
+  // Record what a long form core reset offers around e4
+  // burst_ready and sym_valid after e2 show that the engine would take the
+  // beat and offer a symbol at e4 if the reset had not closed the ports.
+  task automatic record_edge_offers();
+    int    place;
+    string names [3];
+    if (!edge_ready_hold || event_stage != 2 || !core_reset_held) begin
+      return;
+    end
+    if (core_cycle == core_reset_first_edge + CORE_RESET_CLOSES - 1) begin
+      edge_ready_before = burst_ready === 1'b1;
+      edge_symbol_before = sym_valid === 1'b1;
+    end
+    if (core_cycle == core_reset_first_edge + CORE_RESET_CLOSES) begin
+      names = '{"idle", "collect", "payload"};
+      place = attempt_moment[event_attempt] == MOMENT_IDLE ? 0 : (attempt_moment[event_attempt] == 1 ? 1 : 2);
+      if (edge_ready_before && burst_valid === 1'b1 && sym_ready === 1'b1) begin
+        edge_offered[place]++;
+        if (edge_symbol_before) begin
+          edge_symbols++;
+        end
+      end
+      $display("cycle %0d: core reset at e4 in the %s of burst %0d, beat offered %0b, burst_ready after e2 %0b, %s %0b",
+               core_cycle, names[place], event_burst[event_index], burst_valid, edge_ready_before,
+               "sym_valid after e2", edge_symbol_before);
+    end
+  endtask
 
   // Core reset driver
 
@@ -1333,6 +1411,7 @@ module brx_tb;
     restart_pending = 1;
     gap_left = 0;
     starve_input = 0;
+    edge_offer = 0;
   endtask
 
   // Reset events
@@ -1340,7 +1419,9 @@ module brx_tb;
   // Moments within a burst, by number
   // 0 is a number of cycles after beat 127 is taken, which spans the
   // snapshot handshake, 1 collect, 2 FFT, 3 training, 4 payload, 5 drain and
-  // 6 the case's suggested cycle.
+  // 6 the case's suggested cycle. The long forms add 7, idle with the
+  // burst's start beat due, and 8, the payload with the input flowing, far
+  // enough from both ends that symbols are still offered and beats are left.
   function automatic int pick_target(input int burst, input int moment);
     int span;
     span = burst_symbols[burst] > 1 ? burst_symbols[burst] - 1 : 1;
@@ -1351,16 +1432,21 @@ module brx_tb;
       3: return COLLECT_BEATS + 100 + core_below(1700);
       4: return PAYLOAD_BEAT + 1 + core_below(span);
       5: return core_below(14);
+      MOMENT_IDLE: return 0;
+      MOMENT_FLOWING: return PAYLOAD_BEAT + 12 + core_below(span > 32 ? span - 20 : 12);
       default: return event_index < event_count ? event_data[event_index] : 0;
     endcase
   endfunction
 
   function automatic bit moment_reached(input int burst, input int moment, input int target);
+    if (moment == MOMENT_IDLE) begin
+      return burst_start_cycle[burst] < 0 && next_beat == burst_first_beat[burst] && start_beat_ready(burst);
+    end
     if (burst_start_cycle[burst] < 0) begin
       return 0;
     end
     case (moment)
-      1, 3: return burst_accepted[burst] >= target;
+      1, 3, MOMENT_FLOWING: return burst_accepted[burst] >= target;
       2: return burst_beat127_cycle[burst] >= 0 && core_cycle >= burst_beat127_cycle[burst] + target;
       4: return burst_accepted[burst] >= target
                 || burst_accepted[burst] > burst_end_beat[burst] - burst_first_beat[burst];
@@ -1381,6 +1467,21 @@ module brx_tb;
     moment = event_class[event_index];
     attempt_moment.delete();
     attempt_target.delete();
+
+    // The long forms
+    if (event_long[event_index]) begin
+      attempt_moment.push_back(MOMENT_IDLE);
+      attempt_target.push_back(0);
+      if (event_kind[event_index] == 0) begin
+        attempt_moment.push_back(1);
+        attempt_target.push_back(pick_target(burst, 1));
+        attempt_moment.push_back(MOMENT_FLOWING);
+        attempt_target.push_back(pick_target(burst, MOMENT_FLOWING));
+      end
+      event_attempt = 0;
+      event_attempts = attempt_moment.size();
+      return;
+    end
     if (event_kind[event_index] != 1 && moment <= 3) begin
       for (int a = 0; a < (event_kind[event_index] == 0 ? HANDSHAKE_SPAN : HANDSHAKE_SPAN / 3); a++) begin
         attempt_moment.push_back(0);
@@ -1420,7 +1521,11 @@ module brx_tb;
       ring_reset_requests++;
     end
     event_core_cycle = core_cycle + 12;
-    if (event_attempt + 1 == event_attempts || event_attempt == 0) begin
+    if (event_long[event_index] && kind == 0) begin
+      edge_offer = attempt_moment[event_attempt] == MOMENT_IDLE;
+      edge_ready_hold = 1;
+    end
+    if (event_attempt + 1 == event_attempts || event_attempt == 0 || event_long[event_index]) begin
       $display("cycle %0d: %s reset %0d in burst %0d, moment %0d (target %0d), attempt %0d of %0d",
                core_cycle, kind == 0 ? "core" : (kind == 1 ? "ring" : "core and ring"), event_index,
                event_burst[event_index], attempt_moment[event_attempt], attempt_target[event_attempt],
@@ -1497,6 +1602,10 @@ module brx_tb;
       end
     end
     burst_events_left[burst]--;
+    if (event_long[event_index] && event_kind[event_index] == 0) begin
+      edge_ready_hold = 0;
+      edge_events++;
+    end
     event_index++;
     event_stage = 0;
   endtask
@@ -1560,6 +1669,12 @@ module brx_tb;
     burst = event_burst[event_index];
     segment = burst_segment[burst];
     if (segment < 0) begin
+      return;
+    end
+
+    // The long form restarts the burst after its resets in idle and collect,
+    // and only the last one, in the payload, cuts its output
+    if (event_long[event_index] && event_attempt + 1 < event_attempts) begin
       return;
     end
     if (expect_pointer >= segment_first[segment]
@@ -1724,7 +1839,7 @@ module brx_tb;
       end
       return;
     end
-    if (!use_backpressure || tail_left >= 0 || starve_input) begin
+    if (!use_backpressure || tail_left >= 0 || starve_input || edge_ready_hold) begin
       ready_level = 1'b1;
       return;
     end
@@ -1861,12 +1976,17 @@ module brx_tb;
       held_zero = 1;
       payload_since_reset = 0;
     end
+
+    // Between e3 and e4 the reset has closed sym_valid but not yet cleared
+    // the output register, which may still take the next symbol
     if (core_cycle >= CORE_RESET_ACTS) begin
       if (sym_valid === 1'b1) begin
         held_symbol = current;
         held_zero = 0;
       end else if (sym_valid !== 1'b0) begin
         bench_error("sym_valid is unknown");
+      end else if (core_reset_held && core_cycle == core_reset_first_edge + CORE_RESET_CLOSES) begin
+        held_symbol = current;
       end else if (current !== held_symbol && held_zero) begin
         bench_error($sformatf("symbol outputs read %010h after the core reset, not zero", current));
         held_symbol = current;
@@ -2063,6 +2183,13 @@ module brx_tb;
       offer = 0;
     end
 
+    // Offer the start beat of an idle core reset from e4 on, held back
+    // until then so that the engine cannot take it before the reset closes
+    // the port
+    if (edge_offer && !core_rst_n && core_cycle >= core_reset_first_edge + CORE_RESET_CLOSES) begin
+      offer = 1;
+    end
+
     // Count the cycles in which the skid buffer cannot be full
     if (next_beat < beat_count && burst_of_beat[next_beat] >= 0
         && symbols_left_before(burst_of_beat[next_beat]) <= 2) begin
@@ -2255,6 +2382,14 @@ module brx_tb;
     end
     if (starve_payload_resets) begin
       $display("core resets in the payload with the input starved: %0d", starved_resets);
+    end
+    if (edge_events > 0) begin
+      $display("core resets with a beat offered at e4 in idle %0d, collect %0d, payload %0d, %0d of them %s",
+               edge_offered[0], edge_offered[1], edge_offered[2], edge_symbols, "with a symbol offered after e2");
+      if (edge_offered[0] < edge_events || edge_offered[1] < edge_events || edge_offered[2] < edge_events
+          || edge_symbols < edge_events) begin
+        bench_fail("a long form core reset did not act with a beat or a symbol offered");
+      end
     end
     if (collect_ops_sent != collect_ops) begin
       bench_fail($sformatf("%0d of %0d invalidates were sent in their burst's own collect after beat %0d",
@@ -2726,6 +2861,8 @@ module brx_tb;
       step_late_snapshot();
       step_symbol_sink();
       step_burst_source();
+      check_reset_transfers();
+      record_edge_offers();
       step_watchdog();
     end
   end

@@ -19,7 +19,8 @@ SNAPSHOT_REQUEST = 0x8000
 COLLECT_REQUEST = 0x4000
 
 # Bit 15 of a reset event's data asks the testbench for a reset sequence of
-# its own: core resets that act while a beat and a symbol are offered
+# its own: core resets that act while a beat and a symbol are offered, or a
+# ring reset held across the FFT entries of its burst and the next
 LONG_FORM = 0x8000
 
 
@@ -410,6 +411,13 @@ def resets():
     fresh = Onu(numpy.random.default_rng(607), 4, 1 / 16)
     burst = fresh.burst(48)
     case.add(burst.beats, burst.truth)
+
+    # A long ring reset over bursts 7 and 8, sent back to back with the
+    # registers at their reset values, and burst 9 after it
+    write(case.operations, 7, brx_model.EVENT_RING_RESET, LONG_FORM)
+    for payload in (4, 4, 40):
+        burst = onu.burst(payload)
+        case.add(burst.beats, burst.truth)
     return case
 
 
@@ -574,8 +582,8 @@ def collect_invalidate_problems(case):
 
 
 def long_form_problems(case):
-    # Each long form names a burst that reaches the payload on a context that
-    # no burst before it used
+    # Each long form names a burst that reaches the payload, and a long ring
+    # reset covers two bursts with the registers at their reset values
     engine = case.engine
     problems = []
     for operation in case.operations:
@@ -587,6 +595,14 @@ def long_form_problems(case):
         if operation.address == brx_model.EVENT_CORE_RESET and any(
                 trace.context == burst.context for trace in engine.bursts[:burst.index]):
             problems.append(f"burst {burst.index} takes repeated core resets on a context used before")
+        if operation.address == brx_model.EVENT_RING_RESET:
+            pair = engine.bursts[burst.index:burst.index + 2]
+            if len(pair) < 2 or pair[1].symbol_count == 0:
+                problems.append(f"the long ring reset of burst {burst.index} has no second burst")
+            written = [other for other in case.operations
+                       if other.address < brx_model.EVENT_CORE_RESET and other.burst <= burst.index + 1]
+            if written:
+                problems.append(f"the long ring reset of burst {burst.index} follows ring writes")
     return problems
 
 

@@ -513,9 +513,14 @@ def test_case_checks_reject_a_collect_invalidate_of_another_context():
 
 def test_case_checks_reject_misplaced_long_forms():
     case = gen_cases.resets()
-    case.operations = [brx_model.RingOperation(5, brx_model.EVENT_CORE_RESET, gen_cases.LONG_FORM)]
+    case.operations = [brx_model.RingOperation(5, brx_model.EVENT_CORE_RESET, gen_cases.LONG_FORM),
+                       brx_model.RingOperation(8, brx_model.ADDRESS_STEP_PAYLOAD, 5),
+                       brx_model.RingOperation(9, brx_model.EVENT_RING_RESET, gen_cases.LONG_FORM)]
     case.run()
-    assert gen_cases.long_form_problems(case) == ["burst 5 takes repeated core resets on a context used before"]
+    assert gen_cases.long_form_problems(case) == [
+        "burst 5 takes repeated core resets on a context used before",
+        "the long ring reset of burst 9 has no second burst",
+        "the long ring reset of burst 9 follows ring writes"]
 
 
 def test_ring_case_writes_each_tap_part_alone():

@@ -78,6 +78,7 @@ module brx_tb;
 
   // Requests that the case makes of the bench
   localparam int COLLECT_REQUEST_BEAT = 60;
+  localparam int LONG_RING_RESET_CYCLES = 1650;
   localparam int MOMENT_IDLE = 7;
   localparam int MOMENT_FLOWING = 8;
 
@@ -193,6 +194,7 @@ module brx_tb;
   bit    use_timed_streams;
   bit    use_timed_ring_resets;
   bit    use_long_low;
+  bit    use_long_ring;
   int    op_phase_count;
   int    op_phase_map [5];
   bit    bench_running;
@@ -322,6 +324,12 @@ module brx_tb;
   int edge_events;
   int edge_offered [3];
   int edge_symbols;
+
+  // Ring reset held across the FFT entries of two bursts
+  int long_ring_burst;
+  int long_ring_request;
+  int long_ring_stage;
+  int long_ring_done;
 
   // Ring reset held across one burst's snapshot
   int late_burst;
@@ -545,6 +553,7 @@ module brx_tb;
     use_timed_streams = 0;
     use_timed_ring_resets = 0;
     use_long_low = 0;
+    use_long_ring = 0;
     op_phase_count = 5;
     for (int i = 0; i < 5; i++) begin
       op_phase_map[i] = i;
@@ -554,6 +563,7 @@ module brx_tb;
       "backpressure": begin
         use_backpressure = 1;
         use_load_stretches = 1;
+        use_long_ring = 1;
         check_latency = 0;
       end
       "gaps": use_gaps = 1;
@@ -920,10 +930,17 @@ module brx_tb;
 
         // Bit 15 of an event's data asks for the long form, which takes no
         // moment class: core resets in idle, collect and payload of a burst
-        // whose context was never saved
+        // whose context was never saved, or a ring reset held across the FFT
+        // entries of this burst and the next
         if (event_long[event_count]) begin
-          if (kind != 0) begin
-            bench_fail($sformatf("ring.hex line %0d asks for a long form of a ring reset", i));
+          if (kind == 2) begin
+            bench_fail($sformatf("ring.hex line %0d asks for a long form of both resets", i));
+          end
+          if (kind == 1) begin
+            if (long_ring_burst >= 0 || op_burst[i] + 1 >= burst_count) begin
+              bench_fail($sformatf("ring.hex line %0d asks for a long ring reset the bench cannot place", i));
+            end
+            long_ring_burst = op_burst[i];
           end
           event_class[event_count] = -1;
         end else begin
@@ -1048,6 +1065,39 @@ module brx_tb;
     $display("brx_tb: the snapshot of burst %0d comes after its FFT stage 7", late_burst);
   endtask
 
+  // The backpressure run holds a ring reset across the FFT entries of two
+  // bursts in the middle of the case, which follow each other directly. With
+  // no ring writes in the case the registers stay at their reset values, so
+  // that the expected symbols do not depend on which snapshot is taken.
+  task automatic choose_long_ring_pair();
+    int first;
+    if (!use_long_ring) begin
+      return;
+    end
+    first = -1;
+    for (int b = burst_count / 2 - 1; b + 1 < burst_count && first < 0; b++) begin
+      if (b >= 0 && burst_symbols[b] > 0 && burst_symbols[b + 1] > 0 && burst_events_left[b] == 0
+          && burst_events_left[b + 1] == 0 && burst_first_beat[b + 1] == burst_end_beat[b] + 1) begin
+        first = b;
+      end
+    end
+    if (ring_count > 0 || long_ring_burst >= 0 || first < 0) begin
+      bench_fail($sformatf("case %s has no pair of bursts for a long ring reset", case_name));
+      return;
+    end
+    long_ring_burst = first;
+    $display("brx_tb: a ring reset is held across the FFT entries of bursts %0d and %0d", first, first + 1);
+  endtask
+
+  task automatic step_long_ring();
+    if (use_long_ring && long_ring_stage == 0 && moment_reached(long_ring_burst, MOMENT_IDLE, 0)) begin
+      ring_reset_requests++;
+      ring_reset_wants_readback = 1;
+      long_ring_request = ring_reset_requests;
+      long_ring_stage = 1;
+    end
+  endtask
+
   // State before the first edge
 
   task automatic clear_state();
@@ -1107,6 +1157,10 @@ module brx_tb;
     edge_symbol_before = 0;
     edge_events = 0;
     edge_symbols = 0;
+    long_ring_burst = -1;
+    long_ring_request = -1;
+    long_ring_stage = 0;
+    long_ring_done = 0;
     collect_ops = 0;
     collect_ops_sent = 0;
     late_burst = -1;
@@ -1261,6 +1315,7 @@ module brx_tb;
     build_bursts();
     build_operations();
     choose_late_burst();
+    choose_long_ring_pair();
     plan_timed_actions();
     if (extra_ring_resets && ring_count != event_count) begin
       extra_ring_resets = 0;
@@ -1440,7 +1495,7 @@ module brx_tb;
 
   function automatic bit moment_reached(input int burst, input int moment, input int target);
     if (moment == MOMENT_IDLE) begin
-      return burst_start_cycle[burst] < 0 && next_beat == burst_first_beat[burst] && start_beat_ready(burst);
+      return burst_start_cycle[burst] < 0 && next_beat == burst_first_beat[burst] && start_beat_due(burst);
     end
     if (burst_start_cycle[burst] < 0) begin
       return 0;
@@ -1524,6 +1579,10 @@ module brx_tb;
     if (event_long[event_index] && kind == 0) begin
       edge_offer = attempt_moment[event_attempt] == MOMENT_IDLE;
       edge_ready_hold = 1;
+    end
+    if (event_long[event_index] && kind == 1) begin
+      long_ring_request = ring_reset_requests;
+      long_ring_stage = 1;
     end
     if (event_attempt + 1 == event_attempts || event_attempt == 0 || event_long[event_index]) begin
       $display("cycle %0d: %s reset %0d in burst %0d, moment %0d (target %0d), attempt %0d of %0d",
@@ -2032,7 +2091,21 @@ module brx_tb;
   endfunction
 
   // Everything that a start beat waits for
+  // The first burst of a long ring reset starts once the reset acts, and the
+  // second on the beat after the first one's end.
   function automatic bit start_beat_ready(input int burst);
+    if (long_ring_burst >= 0 && burst == long_ring_burst
+        && (long_ring_stage < 2 || (long_ring_stage == 2 && ring_cycle <= ring_reset_first_edge + RING_RESET_ACTS))) begin
+      return 0;
+    end
+    if (long_ring_burst >= 0 && burst == long_ring_burst + 1 && long_ring_stage == 2 && group_open[burst]) begin
+      return 1;
+    end
+    return start_beat_due(burst);
+  endfunction
+
+  // Everything else, which also places the long forms' idle moment
+  function automatic bit start_beat_due(input int burst);
     if (!group_open[burst]) begin
       return 0;
     end
@@ -2390,6 +2463,9 @@ module brx_tb;
           || edge_symbols < edge_events) begin
         bench_fail("a long form core reset did not act with a beat or a symbol offered");
       end
+    end
+    if (long_ring_burst >= 0 && !long_ring_done) begin
+      bench_fail($sformatf("the long ring reset of burst %0d did not complete", long_ring_burst));
     end
     if (collect_ops_sent != collect_ops) begin
       bench_fail($sformatf("%0d of %0d invalidates were sent in their burst's own collect after beat %0d",
@@ -2859,6 +2935,7 @@ module brx_tb;
       step_events();
       step_extra_ring_resets();
       step_late_snapshot();
+      step_long_ring();
       step_symbol_sink();
       step_burst_source();
       check_reset_transfers();
@@ -3138,6 +3215,12 @@ module brx_tb;
         && ring_post_frame_left == 0) begin
       ring_reset_left = RING_RESET_CYCLES;
       ring_reset_readback = ring_reset_wants_readback;
+      if (long_ring_stage == 1 && ring_reset_served + 1 == long_ring_request) begin
+        ring_reset_left = LONG_RING_RESET_CYCLES;
+        long_ring_stage = 2;
+        $display("cycle %0d: ring reset held for %0d ring_clk cycles across the FFT entries of bursts %0d and %0d",
+                 core_cycle, LONG_RING_RESET_CYCLES, long_ring_burst, long_ring_burst + 1);
+      end
     end
     if (ring_reset_left > 0) begin
       if (ring_rst_n) begin
@@ -3155,7 +3238,27 @@ module brx_tb;
       ring_rst_n = 1'b1;
       ring_reset_release_edge = ring_cycle;
       ring_post_frame_left = 5;
+      if (long_ring_stage == 2) begin
+        finish_long_ring_reset();
+      end
     end
+  endtask
+
+  // Both bursts of a long ring reset must have entered the FFT and left it
+  // under the reset
+  task automatic finish_long_ring_reset();
+    int second;
+    second = long_ring_burst + 1;
+    long_ring_stage = 3;
+    if (burst_beat128_cycle[long_ring_burst] < 0 || burst_beat128_cycle[second] < 0) begin
+      bench_fail($sformatf("the long ring reset ended before bursts %0d and %0d had both passed the FFT",
+                           long_ring_burst, second));
+      return;
+    end
+    long_ring_done = 1;
+    $display("cycle %0d: ring reset released, beat 127 of burst %0d taken %0d cycles and of burst %0d %0d cycles before",
+             core_cycle, long_ring_burst, core_cycle - burst_beat127_cycle[long_ring_burst], second,
+             core_cycle - burst_beat127_cycle[second]);
   endtask
 
   task automatic start_stream_frame();

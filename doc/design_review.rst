@@ -78,7 +78,8 @@ First round
        keeps that burst's save from setting the valid bit, so the invalidate
        always wins.
      - ``ring`` run, invalidates placed in collect, FFT, training, payload and
-       the save cycle
+       the save cycle; ``backtoback`` run, an invalidate taken in the collect
+       of a burst on its own context (F2)
    * - R7
      - The ring has no backpressure, and back-to-back writes overrun a
        four-phase crossing per write. Writes during a core reset are lost.
@@ -298,6 +299,54 @@ These were found while the model and the bench were written. They stay open.
      - Not covered. Mutants 10 and 14 (a staging gate's enable and a write
        data bit) survive, and stay unobservable in release 1.0.1, whose RTL
        is unchanged.
+
+Faults found after release 1.2
+------------------------------
+
+These three faults were found in release 1.2's RTL by runs from the ports
+beyond the bench's own, and are fixed in release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``burst_ready`` and ``sym_valid`` were cleared by the reset's third
+       stage, so both were still high at the fourth edge that samples
+       ``core_rst_n`` low, where the units reset. A beat offered there was
+       taken and lost, with its whole burst if it was a start beat, and a
+       symbol was taken.
+     - medium
+     - Both are cleared from the second stage and fall after the third edge.
+       The release timing does not change.
+     - ``resets`` runs, core resets in idle, collect and the payload with a
+       beat and a symbol offered, and a check in every run that nothing is
+       taken from the fourth edge while the reset acts
+   * - F2
+     - An invalidate taken in the collect of a burst on its context was
+       applied at that burst's own snapshot, before its load, and the
+       burst's save then set the valid bit again. The next burst loaded the
+       saved word.
+     - medium
+     - The context store records that the burst's own snapshot invalidated
+       its context, and the save then leaves the valid bit clear.
+     - ``backtoback`` run, bursts on context 6 with the invalidate sent
+       after beat 60 of the second
+   * - F3
+     - The assertion ``request_at_entry`` required a new rise of the request
+       at each FFT entry. A ring reset over two entries leaves the first
+       attempt undecided, and its request is still high at the second, so
+       the assertion stopped a legal simulation.
+     - low
+     - The assertion accepts a request still high from an undecided attempt,
+       and one that falls at an entry whose edge sees the grant.
+     - ``backpressure`` run and ``resets`` runs, a ring reset of 1,650
+       ``ring_clk`` cycles over two bursts sent back to back
 
 Warm start review
 -----------------

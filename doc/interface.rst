@@ -91,6 +91,8 @@ of the payload that has an input beat.
 ``sym_valid`` falls after the third edge that samples ``core_rst_n`` low, so
 that no symbol is taken while the core reset acts. The other ``sym_*`` outputs
 read zero after the fourth edge, until the first symbol after the reset.
+Between the third and the fourth edge they can already show the next symbol
+from the skid buffer, with ``sym_valid`` low.
 
 Configuration ring
 ------------------

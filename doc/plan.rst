@@ -980,9 +980,10 @@ each select as a module of its own, so ``sym_ready`` stays the last input of
 the cone, and the flow gives the port its own buffer tree. The selects are
 also the whole hold path from the port, whose minimum input delay is 0, and
 sign-off times that hold at FF on both grades. ``u_output`` is
-placed against the east pins by timing-driven placement. The stage is proven
-equal to the previous one register for register (``scripts/output_equivalence``),
-so the 1.0 GHz block takes it unchanged in function.
+placed against the east pins by timing-driven placement. The stage of release
+1.2 is proven equal to the previous one register for register
+(``scripts/output_equivalence``). Release 1.2.1 also clears ``sym_valid`` from
+the core reset's second stage, which the proof does not cover.
 
 Stall
 ~~~~~

@@ -205,7 +205,7 @@ the grade into `build/flow_1100`. Any flow target runs for the grade as
 | `signoff run signoff/brx.toml -D flow=build/flow --release` | the release bars on the built layout, after `make signoff`; `signoff/brx_1100.toml -D flow=build/flow_1100` for the grade |
 | `make backend-check` | the own checks of the final layout: clock insertion, skew and slew, scan shift, four-state simulation, path classes and SRAM margin, targets, and the gated-flop share report |
 | `make backend-check-broken` | each own check on a damaged input, where it must fail |
-| `scripts/output_equivalence` | proves the output stage equal, register for register, to the one before the ready select |
+| `scripts/output_equivalence` | proves the output stage equal, register for register, to the one before the ready select. It runs at cc1a1fa (release 1.2's sources), or on that revision's stage given as the candidate: release 1.2.1 added the branch-stage input that lowers `sym_valid` one edge early in a core reset, which the proof cannot match |
 | `scripts/path_slack.tcl`, `scripts/path_classes.py` | setup slack of every endpoint at one corner, and its table by path class and unit |
 | `scripts/grade_cells.tcl` | every SLVT cell and repair buffer of a layout, with the worst setup path through it |
 | `make eco-warm-model`, `make eco-warm-review` | the withdrawn warm start's model, cases and figures, and its review's runs, on a patched copy in `build/eco/warm_start` |

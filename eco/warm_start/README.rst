@@ -47,8 +47,12 @@ them in the patched copy.
 Running the model
 -----------------
 
-Run the patched model from the repository root with::
+The patch applies to release 1.2's sources, commit cc1a1fa, and not to
+release 1.2.1's, whose model, cases and case notes moved its hunks. Run the
+patched model from the root of a checkout of that commit with::
 
+    git worktree add ../brx-1.2 cc1a1fa
+    cd ../brx-1.2
     make eco-warm-model
 
 The target copies the tracked files as they stand in your working tree to

@@ -208,7 +208,7 @@ the grade into `build/flow_1100`. Any flow target runs for the grade as
 | `scripts/output_equivalence` | proves the output stage equal, register for register, to the one before the ready select. It runs at cc1a1fa (release 1.2's sources), or on that revision's stage given as the candidate: release 1.2.1 added the branch-stage input that lowers `sym_valid` one edge early in a core reset, which the proof cannot match |
 | `scripts/path_slack.tcl`, `scripts/path_classes.py` | setup slack of every endpoint at one corner, and its table by path class and unit |
 | `scripts/grade_cells.tcl` | every SLVT cell and repair buffer of a layout, with the worst setup path through it |
-| `make eco-warm-model`, `make eco-warm-review` | the withdrawn warm start's model, cases and figures, and its review's runs, on a patched copy in `build/eco/warm_start` |
+| `make eco-warm-model`, `make eco-warm-review` | the withdrawn warm start's model, cases and figures, and its review's runs, on a patched copy in `build/eco/warm_start`; run them on a checkout of cc1a1fa, the sources that the patch applies to |
 | `$PYTHON_EXE scripts/drc_windows.py build/signoff/brx build/signoff/drc_seedK ...` | the windows that each DRC draw judged, their union and the windows never judged |
 | `scripts/workload_profile.py`, `scripts/power_window.py` | the workload's mix and every clock gate's enable share from an RTL run; gate-level activity of a final netlist and its power for the whole run and a payload window |
 | `scripts/power_split.py`, `scripts/power_split.tcl` | sign-off's power by group, unit and repair class, and leakage by threshold at one corner |

@@ -44,5 +44,5 @@ reason = "four-phase snapshot request and acknowledge, and the taken flag back t
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.settings[*]_reg", "u_config.g_tap[*].real_part[*]_reg", "u_config.g_tap[*].imaginary_part[*]_reg", "u_config.g_pending[*].slice[*]_reg"]
-to = ["u_config.active_settings[*]_reg", "u_config.g_active[*].slice[*]_reg", "u_context_store.g_valid[*].slice[*]_reg"]
-reason = "the ring side registers and pending invalidates stay still from the grant until the ring side sees the request fall, and the core copies them only under the synchronized acknowledge"
+to = ["u_config.active_settings[*]_reg", "u_config.g_active[*].slice[*]_reg", "u_context_store.g_valid[*].slice[*]_reg", "u_context_store.save_cancelled_reg"]
+reason = "the ring side registers and pending invalidates stay still from the grant until the ring side sees the request fall, and the core copies them, applies the invalidates to the valid bits and records whether they cancel the burst's save only under the synchronized acknowledge"

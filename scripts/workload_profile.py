@@ -255,8 +255,10 @@ payload_union = sum(burst["payload"]["cycles"] for burst in complete)
 # Enable shares over each gate's own clock edges
 gates = {name: values for name, values in enables.items() if not re.search(r"u_ram$", name)}
 srams = {}
+# Each SRAM wrapper holds its clock gate and the macro, and the macro's own
+# enable is the one that counts here
 for name in SRAMS:
-    found = [key for key in enables if key.startswith(name + ".")]
+    found = [key for key in enables if key == name + ".u_ram"]
     if len(found) != 1:
         fail(f"no single enable probe for the SRAM {name}")
     srams[name] = enables[found[0]]

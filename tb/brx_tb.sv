@@ -102,6 +102,13 @@ module brx_tb;
   localparam int GRANT_FIRST = 3;
   localparam int GRANT_LAST = 4;
 
+  // An invalidate meant for the hold of a snapshot goes at the posedge after
+  // the latest grant. The core lowers the request at least four cycles after
+  // the grant, and the ring side sees the fall at the second posedge after
+  // that, so no earlier than two posedges after the grant. A write at that
+  // posedge is still queued.
+  localparam int HOLD_OFFSET = GRANT_LAST + 1;
+
   // Engine ports
   logic        core_clk;
   logic        core_rst_n;
@@ -375,6 +382,9 @@ module brx_tb;
   // Ring actions timed against the FFT entry of one burst, whose beat 127 is
   // held until the entry falls in place
   int  snapshot_op_of_group [BURST_CAPACITY + 1];
+  bit  hold_op_of_group [BURST_CAPACITY + 1];
+  int  hold_ops;
+  int  hold_ops_placed;
   bit  collect_op_of_group [BURST_CAPACITY + 1];
   int  collect_ops;
   int  collect_ops_sent;
@@ -902,6 +912,7 @@ module brx_tb;
     event_count = 0;
     for (int g = 0; g <= burst_count; g++) begin
       snapshot_op_of_group[g] = -1;
+      hold_op_of_group[g] = 0;
       collect_op_of_group[g] = 0;
     end
     for (int i = 0; i < ring_count; i++) begin
@@ -964,6 +975,21 @@ module brx_tb;
         end
         snapshot_op_of_group[op_burst[i]] = i;
         op_phase[i] = -2;
+      end else if (op_burst[i] > 0 && op_burst[i] < burst_count && op_address[i] == ADDRESS_INVALIDATE
+                   && op_data[i][13]) begin
+
+        // Bit 13 asks for the timed frame of the burst before, at HOLD_OFFSET,
+        // where that burst's snapshot holds the registers. The frame counts as
+        // an invalidate just after the grant and takes a turn in the phase
+        // rotation, so that the other operations keep their places.
+        if (snapshot_op_of_group[op_burst[i]] >= 0) begin
+          bench_fail($sformatf("ring.hex has two snapshot invalidates for burst %0d", op_burst[i]));
+        end
+        snapshot_op_of_group[op_burst[i]] = i;
+        hold_op_of_group[op_burst[i]] = 1;
+        hold_ops++;
+        op_phase[i] = -2;
+        phase_use[1][0]++;
       end else if (op_burst[i] > 0 && op_burst[i] < burst_count && op_address[i] == ADDRESS_INVALIDATE
                    && op_data[i][14]) begin
 
@@ -1163,6 +1189,8 @@ module brx_tb;
     long_ring_done = 0;
     collect_ops = 0;
     collect_ops_sent = 0;
+    hold_ops = 0;
+    hold_ops_placed = 0;
     late_burst = -1;
     late_stage = 0;
     late_assert_cycle = 0;
@@ -2482,6 +2510,10 @@ module brx_tb;
       bench_fail($sformatf("%0d of %0d invalidates were sent inside a snapshot transfer", snapshot_ops_sent,
                            snapshot_ops));
     end
+    if (hold_ops_placed != hold_ops) begin
+      bench_fail($sformatf("%0d of %0d invalidates were taken at ring_clk posedge %0d after the FFT entry",
+                           hold_ops_placed, hold_ops, HOLD_OFFSET));
+    end
     report_handshake();
     if (check_registers) begin
       $display("ring: %0d frames, %0d bytes checked, %0d register reads checked", frames_sent,
@@ -2544,7 +2576,8 @@ module brx_tb;
   endfunction
 
   // The ring runs place a stream of frames across every snapshot, with the
-  // timed frame's byte 3 at entry offsets -1 to 8 in turn. Every resets run
+  // timed frame's byte 3 at entry offsets -1 to 8 in turn, or at HOLD_OFFSET
+  // before a group that asks for an invalidate in the hold. Every resets run
   // times three ring resets against the grant, and the four seeds together
   // make the first low sample fall at every edge from 3 before to 6 after it.
   task automatic plan_timed_actions();
@@ -2581,7 +2614,7 @@ module brx_tb;
       end
       if (use_timed_streams) begin
         timed_kind[b] = 0;
-        timed_offset[b] = (b + seed) % 10 - 1;
+        timed_offset[b] = hold_op_of_group[b + 1] ? HOLD_OFFSET : (b + seed) % 10 - 1;
       end else if (use_timed_ring_resets && burst_events_left[b] == 0 && index < 3) begin
         timed_kind[b] = 1;
         timed_offset[b] = ((seed >= 3 ? seed - 3 : seed) * 3 + index) % 10 - 3 + GRANT_FIRST;
@@ -2760,6 +2793,29 @@ module brx_tb;
     collect_ops_sent++;
     $display("cycle %0d: invalidate of context %0d sent in the collect of burst %0d after %0d beats", core_cycle,
              frame_word[5:0], frame_group, burst_accepted[frame_group]);
+  endtask
+
+  // Check that byte 3 of an invalidate for the hold goes out at HOLD_OFFSET
+  // after an exact FFT entry
+  task automatic check_hold_frame();
+    int offset;
+    if (!stream_op_in_flight || !hold_op_of_group[timed_burst + 1]) begin
+      return;
+    end
+    if (burst_entry_time[timed_burst] < 0.0) begin
+      bench_error($sformatf("the invalidate for the hold of burst %0d went out before its beat 127 was taken",
+                            timed_burst));
+      return;
+    end
+    offset = entry_offset($realtime + RING_HALF_NS, burst_entry_time[timed_burst]);
+    if (!burst_entry_exact[timed_burst] || offset != HOLD_OFFSET) begin
+      bench_error($sformatf("the invalidate for the hold of burst %0d went out at entry offset %0d", timed_burst,
+                            offset));
+      return;
+    end
+    hold_ops_placed++;
+    $display("cycle %0d: invalidate of context %0d taken at ring_clk posedge %0d after the FFT entry of burst %0d",
+             core_cycle, frame_word[5:0], offset, timed_burst);
   endtask
 
   task automatic count_byte3(input real byte_time);
@@ -3381,6 +3437,7 @@ module brx_tb;
       if (frame_position == 3) begin
         take_reference_byte(frame_word);
         check_collect_frame();
+        check_hold_frame();
       end
       if (frame_position == 3 && frame_word[24] && frame_word[31:28] == ring_node_id
           && save_watch_burst >= 0 && frame_group == save_watch_burst + 1) begin

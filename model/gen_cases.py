@@ -14,9 +14,11 @@ MAX_BEATS = 24000
 # Bits of an INVALIDATE operation's data that the node ignores and the
 # testbench reads as a request for the frame's place: bit 15 inside the
 # snapshot transfer of the burst before, bit 14 in the group's own collect
-# after beat 60
+# after beat 60, bit 13 while the burst before holds the registers for its
+# snapshot
 SNAPSHOT_REQUEST = 0x8000
 COLLECT_REQUEST = 0x4000
+HOLD_REQUEST = 0x2000
 
 # Bit 15 of a reset event's data asks the testbench for a reset sequence of
 # its own: core resets that act while a beat and a symbol are offered, or a
@@ -342,7 +344,11 @@ def ring(taps=brx_model.TAPS):
 
     # Invalidate the in-flight context after each of the first four
     # snapshots. Burst 5 then saves, and burst 6 reads its save.
-    for burst_index in range(1, 5):
+    # The first is taken while burst 0's snapshot holds the registers, so it
+    # waits in the write queue, and burst 1 shows its loss by loading the save
+    # of burst 0.
+    write(operations, 1, brx_model.ADDRESS_INVALIDATE, HOLD_REQUEST | 10)
+    for burst_index in range(2, 5):
         write(operations, burst_index, brx_model.ADDRESS_INVALIDATE, 10)
 
     # Change the configuration in the middle of burst 2
@@ -526,6 +532,7 @@ def check(case):
         problems.append("a search window of 128 bins or more changes a tone estimate")
     if case.name == "backtoback":
         problems.extend(collect_invalidate_problems(case))
+    problems.extend(hold_invalidate_problems(case))
     if case.name == "resets":
         core = [op for op in case.operations if op.address in (brx_model.EVENT_CORE_RESET, brx_model.EVENT_BOTH_RESETS)]
         if without_operations(case, lambda op: op not in core) == symbols:
@@ -543,6 +550,32 @@ def warm_load_problems(engine):
 def collect_invalidates(operations):
     return [operation for operation in operations
             if operation.address == brx_model.ADDRESS_INVALIDATE and operation.data & COLLECT_REQUEST]
+
+
+def hold_invalidates(operations):
+    return [operation for operation in operations
+            if operation.address == brx_model.ADDRESS_INVALIDATE and operation.data & HOLD_REQUEST]
+
+
+def hold_invalidate_problems(case):
+    # The ring case takes an invalidate while the registers are held for the
+    # snapshot of the burst before, and the output changes if it is lost
+    operations = hold_invalidates(case.operations)
+    if case.name == "ring" and not operations:
+        return ["no invalidate taken while the registers are held for a snapshot"]
+    symbols = [symbol.pack() for symbol in case.engine.symbols]
+    problems = []
+    for operation in operations:
+        name = (f"the invalidate for burst {operation.burst} taken while the registers are held for burst "
+                f"{operation.burst - 1}")
+        if operation.burst < 1 or operation.data & (SNAPSHOT_REQUEST | COLLECT_REQUEST):
+            problems.append(f"{name} has no burst before it, or asks for a second place")
+            continue
+        lost = symbols_changed(without_operations(case, lambda other: other is not operation), symbols)
+        print(f"  {name}: {lost} symbols change without it")
+        if not lost:
+            problems.append(f"output does not show {name}")
+    return problems
 
 
 def run_with_every_save_valid(case):

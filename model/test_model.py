@@ -511,6 +511,19 @@ def test_case_checks_reject_a_collect_invalidate_of_another_context():
         "no burst after the invalidate in burst 1's collect loads the initial taps and gives output"]
 
 
+def test_case_checks_reject_a_hold_invalidate_that_does_not_show():
+    # A second invalidate of context 10 for burst 1 hides the loss of the held one
+    case = gen_cases.ring()
+    case.operations.append(brx_model.RingOperation(1, brx_model.ADDRESS_INVALIDATE, 10))
+    case.run()
+    assert gen_cases.hold_invalidate_problems(case) == [
+        "output does not show the invalidate for burst 1 taken while the registers are held for burst 0"]
+    case.operations = [operation for operation in case.operations if not operation.data & gen_cases.HOLD_REQUEST]
+    case.run()
+    assert gen_cases.hold_invalidate_problems(case) == [
+        "no invalidate taken while the registers are held for a snapshot"]
+
+
 def test_case_checks_reject_misplaced_long_forms():
     case = gen_cases.resets()
     case.operations = [brx_model.RingOperation(5, brx_model.EVENT_CORE_RESET, gen_cases.LONG_FORM),

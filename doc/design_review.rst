@@ -144,8 +144,9 @@ Second round
      - The hold copy takes the pending bits when a transfer starts and clears
        them from the pending mask in that cycle. A later frame sets pending
        bits for the next transfer, and a set wins over a clear.
-     - ``ring`` run, an invalidate issued during a transfer and checked by a
-       later burst of that context
+     - ``ring`` and ``ringstall`` runs, an invalidate taken at the fifth
+       ``ring_clk`` edge after the FFT entry of burst 0, while the registers
+       are held, and checked by burst 1 of that context
    * - P3
      - The context word had no frequency estimate, and a loaded integrator
        either overrode the new tone estimate or corrected an old preset.

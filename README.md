@@ -10,35 +10,48 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design of the 1.0 GHz block, release 1.2](runs/release_1_2.png)
+![Routed design of the 1.0 GHz block, release 1.2.1](runs/release_1_2_1.png)
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 takes power and area out of both grades with the same function,
-outline, pins and limits as release 1.1: each SRAM's clock is gated by its
+Release 1.2.1 fixes three faults of release 1.2's RTL and lays both grades
+out again, with release 1.2's outline, pins, limits and flow:
+
+- `burst_ready` and `sym_valid` fall after the third edge that samples
+  `core_rst_n` low, so that no beat or symbol is taken as the core reset
+  acts. Before, both were still high at the fourth edge, and a beat taken
+  there was lost.
+- An invalidate that a burst's own snapshot applies to its context keeps
+  that burst's save from marking the context valid, so the invalidate wins
+  also when it is taken in the burst's collect.
+- The assertion `request_at_entry` no longer stops the simulation of a legal
+  ring reset held over two FFT entries.
+
+The bench has a test for each, which fails on release 1.2's RTL
+(`doc/design_review.rst`, section "Faults found after release 1.2").
+
+Release 1.2.1 is commit df8cfa7 for both grades, signed off by the
+project's rule. A clean clone of c9a091f, whose RTL is the release's, was
+built from synthesis with `make -j2 signoff THREADS=4` and then moved to
+df8cfa7, whose further changes are the bench, the cases, the documents and
+the sign-off configurations, so that no flow stage ran again. There
+`signoff run ... --release` ended in SIGNOFF PASS for each grade with the
+lock and the record compared, and every own check of `make backend-check`
+passed. The record's figures come from a `--record` run on the same layouts
+at 81b0012, which differs only in the bench, the ring case and the
+documents. At TT on the
+sign-off workload `brx` draws 32.37 mW and `brx_1100` 35.05 mW. The record is
+`runs/release_1_2_1.rst`, and every figure below comes from it.
+
+Release 1.2 (commit 59eeba7, `runs/release_1_2.rst`) took power and area out
+of both grades with release 1.1's function: each SRAM's clock is gated by its
 own enable, SLVT cells go back to LVT on the routed database where their
 paths keep the route stage's 20 ps margin, the clock tree stage no longer
 mirrors cells, so that it repeats between builds, and the pins are placed
 from a table frozen from release 1.1, so that a netlist change cannot move
 them. Every SRAM figure is an estimate on the kit's abstract SRAM view, which
 charges every clock edge whatever the enable is, and the saving rests on it.
-
-Release 1.2 is commit 59eeba7 for both grades, signed off by the project's
-rule: on a clean clone built through placement at b2d7b3b, whose sources up to
-that stage are 59eeba7's, and then moved to 59eeba7, whose changes begin at
-the clock tree stage, `make -j2 signoff THREADS=4` rebuilt both grades from
-that stage and ended in SIGNOFF PASS for each, with every own check of `make
-backend-check` passing. `signoff run ... --release` passed for each with the
-lock compared, and `make views-compare` found both grades' views equal to
-release 1.1's, and to each other's, in outline, pins and pin order. At TT on
-the sign-off workload `brx` draws 32.47 mW against 41.62 mW in release 1.1,
-22.0% less, and `brx_1100` 34.95 mW against 45.15 mW, 22.6% less. The earlier
-build of the 1.0 GHz block at 8b6ae92, also signed off, is replaced: its clock
-tree stage had hung the slicer's tag gate on a late register leaf, and its own
-skew read 75.9 ps, where 59eeba7's reads 62.1 ps. The record is
-`runs/release_1_2.rst`, and every figure below comes from it.
-
-The release was specified from a measurement of release 1.1
+It was specified from a measurement of release 1.1
 (`runs/power_baseline.rst`) in the plan's section "Power and area recovery",
 whose review is in `doc/design_review.rst` ("Power recovery review", P1 to
 P7). The build's one stage that does not repeat, the detailed router on 8
@@ -54,42 +67,42 @@ pull-in, and is kept as a record in `doc/plan.rst` and `eco/warm_start`.
 ## Targets
 
 Both grades are held to the same limits but the period (`signoff/brx.limits.toml`
-and `signoff/brx_1100.limits.toml`, both locked). The 1.0 GHz column is the
-release 1.2 layout, and so is the grade's (run release-1.2, build 5). Figures
-in parentheses are release 1.1's (`runs/release_1_1.rst`).
+and `signoff/brx_1100.limits.toml`, both locked). Both columns are the
+release 1.2.1 layouts (run release-1.2.1). Figures in parentheses are release
+1.2's (`runs/release_1_2.rst`).
 
-| target | specification | `brx`, 1.0 GHz, release 1.2 | `brx_1100`, 1.1 GHz, release 1.2 | from |
+| target | specification | `brx`, 1.0 GHz, release 1.2.1 | `brx_1100`, 1.1 GHz, release 1.2.1 | from |
 |---|---|---|---|---|
-| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.47 mW (release 1.1: 41.62) | 34.95 mW (release 1.1: 45.15) | sign-off |
-| power, payload window | plan: 37.7 and 41.1 mW | 37.47 mW (48.40) | 40.73 mW (52.93) | own window run |
-| standard cells' power | plan: 18.40 and 20.82 mW | 18.22 mW (18.34) | 20.53 mW (20.80) | sign-off |
-| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.585, 0.553 mW (0.604, 0.566) | 0.610, 0.570 mW (0.656, 0.600) | sign-off, own leakage session |
-| setup, `func` | slack >= 0 at 1,000 or 909 ps | +18.2 ps SS, +207.9 TT, +264.5 FF | +19.9 ps SS, +141.4 TT, +194.6 FF | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +639.1 ps SS | +624.1 ps SS | sign-off |
-| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +25.2 ps SS, +19.6 TT, +7.9 FF | +9.9 ps SS, +9.1 TT, +5.4 FF | sign-off |
-| `sym_ready` | 0.50 ns budget | +97.0 ps | +44.4 ps | own path classes at SS |
-| SRAM paths | grade: 25 ps beyond the derate | +266.1 ps | +210.0 ps | own path classes at SS |
-| cells | about 50,000 placed | 58,796 at sign-off (58,162) | 60,937 at sign-off (60,116) | sign-off |
-| cell area | plan: 7,620 and 7,791 um2 | 7,621.0 um2 (7,577.4) | 7,806.6 um2 (7,748.2) | sign-off |
-| hold buffers | plan: 5,120 and 5,110 | 5,190 (4,589) | 5,315 (4,576) | sign-off's instances |
-| utilization | 53% (grade: reported) | 52.77% of the outline at the floorplan | 52.78% of the outline at the floorplan | floorplan check |
+| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.37 mW (32.47; release 1.1: 41.62) | 35.05 mW (34.95; release 1.1: 45.15) | sign-off |
+| power, payload window | plan: 37.7 and 41.1 mW | 37.37 mW (37.47) | 40.83 mW (40.73) | own window run |
+| standard cells' power | plan: 18.40 and 20.82 mW | 18.12 mW (18.22) | 20.63 mW (20.53) | sign-off |
+| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.584, 0.553 mW (0.585, 0.553) | 0.610, 0.570 mW (0.610, 0.570) | sign-off, own leakage session |
+| setup, `func` | slack >= 0 at 1,000 or 909 ps | +12.5 ps SS, +222.0 TT, +275.2 FF (+18.2 SS) | +13.2 ps SS, +142.6 TT, +195.8 FF (+19.9 SS) | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +613.5 ps SS | +618.3 ps SS | sign-off |
+| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +6.6 ps SS, +4.6 TT, +1.1 FF (+7.9 FF) | +16.0 ps SS, +15.5 TT, +8.5 FF (+5.4 FF) | sign-off |
+| `sym_ready` | 0.50 ns budget | +119.3 ps (+97.0) | +48.4 ps (+44.4) | own path classes at SS |
+| SRAM paths | grade: 25 ps beyond the derate | +294.6 ps | +175.4 ps | own path classes at SS |
+| cells | about 50,000 placed | 58,637 at sign-off (58,796) | 60,994 at sign-off (60,937) | sign-off |
+| cell area | plan: 7,620 and 7,791 um2 | 7,612.0 um2 (7,621.0) | 7,825.3 um2 (7,806.6) | sign-off |
+| hold buffers | plan: 5,120 and 5,110 | 5,022 (5,190) | 5,252 (5,315) | sign-off's instances |
+| utilization | 53% (grade: reported) | 52.81% of the outline at the floorplan | 52.82% of the outline at the floorplan | floorplan check |
 | outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table | the same outline; pins and pin order equal (`make views-compare`) | floorplan check, `make views-compare` |
-| SLVT share | at most 28% of cells | 0.5% (4.6%) | 4.3% (12.9%) | own target check |
-| gated flops | at least 85%, stall among the enables | 89.4% of 4,222 flops | 89.4% of 4,222 flops | own target check |
-| insertion delay | at most 350 ps at SS | 256.5 ps | 252.5 ps | own clock report |
-| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 62.1 ps (72.6); sign-off 38.3 ps, ports 18.2 ps | 62.3 ps (76.4); sign-off 37.2 ps, ports 20.4 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 42.1 ps core_clk, 42.9 ps ring_clk | 41.1 ps core_clk, 35.4 ps ring_clk | own clock report |
-| IR drop | 3% per rail | 0.69% (1.12%) | 0.71% (1.19%) | sign-off |
-| wire length | - | 256,523 um | 261,794 um | sign-off |
+| SLVT share | at most 28% of cells | 0.4% (0.5%) | 4.2% (4.3%) | own target check |
+| gated flops | at least 85%, stall among the enables | 89.3% of 4,223 flops | 89.3% of 4,223 flops | own target check |
+| insertion delay | at most 350 ps at SS | 255.6 ps | 257.9 ps | own clock report |
+| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 60.8 ps (62.1); sign-off 37.6 ps, ports 18.3 ps | 65.8 ps (62.3); sign-off 42.1 ps, ports 18.5 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 48.2 ps core_clk, 31.3 ps ring_clk | 56.8 ps core_clk, 35.2 ps ring_clk | own clock report |
+| IR drop | 3% per rail | 0.69% | 0.76% | sign-off |
+| wire length | - | 256,462 um | 259,694 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in 152 of the 153 drawn windows (sign-off's draw and 13 seeded draws); LVS clean | 0 judged markers in 151 of the 153 drawn windows (sign-off's draw and 12 seeded draws); LVS clean | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in 151 of the 153 drawn windows (sign-off's draw and 13 seeded draws); LVS clean | 0 judged markers in 151 of the 153 drawn windows (the same draws); LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
 | PLL and LMS loop latency | at most 12 and 10 cycles | 9 and 7 | 9 and 7 | plan, model test |
-| coverage | 90% of lines and branches | 99.1%, 98.8% | 99.1%, 98.8% | sign-off |
+| coverage | 90% of lines and branches | 99.1%, 98.9% | 99.1%, 98.9% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
-| scan shift | every chain | 16 chains, 4,222 flops | 16 chains, 4,222 flops | own scan shift |
+| scan shift | every chain | 16 chains, 4,223 flops | 16 chains, 4,223 flops | own scan shift |
 | four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | own four-state simulation |
 
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
@@ -97,17 +110,17 @@ that the release runs recorded.
 
 ## Open
 
-- Hold buffers are over the plan: 5,190 at 1.0 GHz against 5,120 and
-  5,315 in the grade against 5,110 (release 1.1: 4,589 and 4,576). The SRAM
-  clock pins now trail their gates, and the SRAM inputs took more hold
-  buffers. With them, the cells (58,796 and 60,937) and the cell area
-  (7,621.0 and 7,806.6 um2) are over the plan's 58,700 and 60,650 cells and
-  7,620 and 7,791 um2. The grade's leakage at TT is 0.610 mW against the
-  planned 0.600 mW, since its route left fewer paths with room for threshold
-  recovery. No second attempt was made at any of these.
-- Release 1.2 was built on a clone that had been built through placement at
-  b2d7b3b and moved to 59eeba7, whose changes begin at the clock tree stage;
-  a clean clone of 59eeba7 alone was not run.
+- The grade is over the plan in hold buffers (5,252 against 5,110), cells
+  (60,994 against 60,650), cell area (7,825.3 against 7,791 um2) and leakage
+  at TT (0.610 against 0.600 mW). The 1.0 GHz block now meets the plan in all
+  four. No second attempt was made at the grade's.
+- Setup at SS is +12.5 ps at 1.0 GHz and +13.2 ps in the grade, below the
+  route stage's 20 ps margin, the 1.0 GHz block's worst hold at FF is
+  +1.1 ps, and the grade's clock pin slew at TT is 56.8 ps against 60 ps. All
+  are met, with less room than in release 1.2.
+- Release 1.2.1's views were compared between the grades but not with
+  release 1.2's, which were not kept. The pins come from the same frozen
+  table, and the floorplan check holds them to it.
 - Every power figure rests on the kit's abstract SRAM view, whose clock
   energy does not depend on the enable. With a macro whose clock energy
   followed its enable, the SRAM clock gates would save nothing, and the
@@ -119,12 +132,12 @@ that the release runs recorded.
 - The detailed router does not repeat exactly between builds on 8 threads
   (`runs/repeat_1000.rst`), so a rebuild can differ from the release by a few
   nets and a few tenths of a picosecond. Two builds of the 1.0 GHz block in
-  release 1.2 (builds 3 and 4) did repeat exactly.
+  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.1 was built
+  once.
 - DRC judges windows of 10 um. On the release layouts, sign-off's draw and
-  the seeded draws judged 152 of the 153 drawable windows at 1.0 GHz (13
-  seeds) and 151 in the grade (12 seeds; seed 5 was not run), each with no
-  judged marker. The 45 windows over the four SRAMs are never drawn, since
-  the SRAMs have no layout.
+  13 seeded draws judged 151 of the 153 drawable windows of each grade, each
+  with no judged marker. The 45 windows over the four SRAMs are never drawn,
+  since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are
   estimates. The grade holds 25 ps of setup beyond the 10% derate on them,
@@ -180,8 +193,8 @@ database (`make early`). The grade's placement, floorplan check and early
 sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
 CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
 threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
-A clean-clone trial of `.ci/run` at 8b6ae92 passed in 13.4 minutes at 2
-threads, beside the release build.
+A clean-clone trial of `.ci/run` at 81b0012 passed in 17.2 minutes at 2
+threads, beside release 1.2.1's sign-off runs.
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as

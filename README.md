@@ -119,8 +119,8 @@ that the release runs recorded.
   +1.1 ps, and the grade's clock pin slew at TT is 56.8 ps against 60 ps. All
   are met, with less room than in release 1.2.
 - Release 1.2.1's views were compared between the grades but not with
-  release 1.2's, which were not kept. The pins come from the same frozen
-  table, and the floorplan check holds them to it.
+  release 1.2's, which were not kept. The pins are placed from the same
+  frozen table (`flow/pins.tcl`), unchanged since release 1.2.
 - Every power figure rests on the kit's abstract SRAM view, whose clock
   energy does not depend on the enable. With a macro whose clock energy
   followed its enable, the SRAM clock gates would save nothing, and the

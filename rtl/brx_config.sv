@@ -385,6 +385,8 @@ module brx_config #(
   logic acknowledge_sync;
   logic drop;
   logic raise;
+  logic raise_pending;
+  logic raise_late;
   logic waiting;
   logic decide;
   logic take;
@@ -405,13 +407,30 @@ module brx_config #(
   assign decide = waiting && acknowledge_sync;
   assign take = decide && snapshot_window && advance;
 
+  // Raise a blocked request once the last attempt has closed
+  // After a ring reset the grant of an older attempt can still be closing as
+  // a burst enters the FFT. The entry then cannot raise the request, so it is
+  // raised as soon as the acknowledge has fallen, while the burst is still in
+  // FFT stages 0 to 6.
+  assign raise_late = raise_pending && !acknowledge_sync && !taken && snapshot_window;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      raise_pending <= 1'b0;
+    end else if (fft_entry) begin
+      raise_pending <= acknowledge_sync || taken;
+    end else if (raise_late || !snapshot_window) begin
+      raise_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request <= 1'b0;
       taken <= 1'b0;
       drop <= 1'b0;
     end else begin
-      if (raise) begin
+      if (raise || raise_late) begin
         request <= 1'b1;
       end else if (drop || (decide && !take)) begin
         request <= 1'b0;
@@ -430,19 +449,24 @@ module brx_config #(
                                    !(waiting && $past(waiting && acknowledge_sync, 7)))
     else $error("snapshot attempt undecided seven cycles after the acknowledge");
 
-  // Check that the request rises at the FFT entry
+  // Check that each burst entering the FFT has a request
   // A ring reset can leave an attempt undecided at the next entry. Its
-  // request then stays high for the new burst, or falls if the grant is seen
-  // at the entry edge itself, since the new burst is not yet in the FFT.
+  // request then stays high for the new burst. An entry that sees the
+  // acknowledge or taken still high leaves the raise pending instead.
   request_at_entry: assert property (@(posedge core_clk) disable iff (!core_rst_n)
                                      fft_entry |=> (request && !$past(request))
                                                    || (request && $past(waiting && !acknowledge_sync))
-                                                   || (!request && $past(waiting && acknowledge_sync)))
+                                                   || (raise_pending && $past(acknowledge_sync || taken)))
     else $error("a burst entered the FFT without raising the request");
 
+  // Check that a pending raise is served before FFT stage 7
+  raise_in_window: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                    raise_pending |-> snapshot_window)
+    else $error("a pending request was not raised before FFT stage 7");
+
   request_only_at_entry: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-                                          $rose(request) |-> $past(fft_entry))
-    else $error("the request rose at an edge that does not enter the FFT");
+                                          $rose(request) |-> $past(fft_entry || raise_late))
+    else $error("the request rose at an edge that neither enters the FFT nor serves a pending raise");
 
   // Check that the request falls two cycles after taken rises
   taken_lead: assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -532,8 +556,12 @@ module brx_config #(
     else $error("the ring side saw the request fall before it saw taken");
 
   // Check that the core has decided before the registers may change
+  // No request rises while the acknowledge synchronizer is high, so the
+  // attempt that the acknowledge closed was already waiting at the edge that
+  // cleared it. A request raised after the synchronizer fell is a new
+  // attempt.
   decided_before_release: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !core_rst_n)
-                                           $fell(acknowledge) |-> !waiting)
+                                           $fell(acknowledge) |-> !(waiting && $past(waiting)))
     else $error("snapshot attempt undecided when the ring side released its registers");
 
   // Check that the core took the registers as held since the grant, at the

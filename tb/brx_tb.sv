@@ -97,6 +97,10 @@ module brx_tb;
   // synchronizer about 16 ns after the release.
   localparam int LATE_RELEASE_LEAD = 16;
 
+  // A late grant's ring reset is released at the second ring_clk negedge
+  // after the next burst's beat 127 is ready
+  localparam int LATE_GRANT_LEAD = 2;
+
   // The grant is the third or fourth ring_clk posedge after the core_clk
   // edge that enters the FFT
   localparam int GRANT_FIRST = 3;
@@ -302,6 +306,7 @@ module brx_tb;
   int event_data [EVENT_CAPACITY];
   int event_class [EVENT_CAPACITY];
   bit event_long [EVENT_CAPACITY];
+  bit event_late_grant [EVENT_CAPACITY];
   int event_kind_seen [3];
   int event_index;
   int event_stage;
@@ -337,6 +342,22 @@ module brx_tb;
   int long_ring_request;
   int long_ring_stage;
   int long_ring_done;
+
+  // Ring reset held from one burst's collect until shortly before the next
+  // burst's FFT entry
+  bit  late_grant_second [BURST_CAPACITY];
+  bit  registers_written [BURST_CAPACITY];
+  int  late_grant_burst;
+  int  late_grant_periods;
+  int  late_grant_request;
+  int  late_grant_stage;
+  int  late_grant_release_edge;
+  real late_grant_release_time;
+  real late_grant_entry_time;
+  real late_grant_accept_earliest;
+  bit  late_grant_waiting;
+  int  late_grant_pairs;
+  int  late_grant_placed;
 
   // Ring reset held across one burst's snapshot
   int late_burst;
@@ -938,12 +959,20 @@ module brx_tb;
         event_kind[event_count] = kind;
         event_data[event_count] = op_data[i];
         event_long[event_count] = op_data[i][15];
+        event_late_grant[event_count] = op_data[i][14] && !op_data[i][15];
 
         // Bit 15 of an event's data asks for the long form, which takes no
         // moment class: core resets in idle, collect and payload of a burst
         // whose context was never saved, or a ring reset held across the FFT
-        // entries of this burst and the next
-        if (event_long[event_count]) begin
+        // entries of this burst and the next. Bit 14 of a ring reset's data
+        // asks for a late grant, with the ring_clk periods from the release
+        // to the next burst's FFT entry in bits 3:0.
+        if (event_late_grant[event_count]) begin
+          if (kind != 1 || op_data[i][13:4] != 0) begin
+            bench_fail($sformatf("ring.hex line %0d asks for a late grant the bench cannot place", i));
+          end
+          event_class[event_count] = -1;
+        end else if (event_long[event_count]) begin
           if (kind == 2) begin
             bench_fail($sformatf("ring.hex line %0d asks for a long form of both resets", i));
           end
@@ -1124,6 +1153,52 @@ module brx_tb;
     end
   endtask
 
+  // A late grant holds a ring reset from the collect of burst b, which enters
+  // the FFT under it, until shortly before the FFT entry of burst b + 1, so
+  // that the grant of burst b's request closes as burst b + 1 enters. Neither
+  // burst carries ring operations. Added and timed ring resets stay off burst
+  // b + 1 and off every burst that runs while case writes are in the
+  // registers, since the model does not reset them.
+  task automatic plan_late_grants();
+    bit written;
+    int first;
+    written = 0;
+    for (int b = 0; b < burst_count; b++) begin
+      for (int i = 0; i < ring_count; i++) begin
+        if (op_burst[i] == b && op_address[i] < 'hF0) begin
+          written = 1;
+        end
+      end
+      registers_written[b] = written;
+      for (int e = 0; e < event_count; e++) begin
+        if (event_burst[e] == b && event_kind[e] != 0) begin
+          written = 0;
+        end
+      end
+    end
+    for (int e = 0; e < event_count; e++) begin
+      if (!event_late_grant[e]) begin
+        continue;
+      end
+      first = event_burst[e];
+      if (first + 1 >= burst_count || !reaches_fft(first) || !reaches_fft(first + 1) || burst_symbols[first + 1] == 0
+          || burst_events_left[first] != 1 || burst_events_left[first + 1] != 0 || late_grant_second[first]) begin
+        bench_fail($sformatf("the late grant of burst %0d has no pair of bursts the bench can place", first));
+        return;
+      end
+      for (int i = 0; i < ring_count; i++) begin
+        if ((op_burst[i] == first || op_burst[i] == first + 1) && op_address[i] < 'hF0) begin
+          bench_fail($sformatf("the late grant of burst %0d shares its bursts with ring operations", first));
+          return;
+        end
+      end
+      late_grant_second[first + 1] = 1;
+      late_grant_pairs++;
+      $display("brx_tb: a ring reset held from the collect of burst %0d is released %0d ring_clk periods %s %0d",
+               first, event_data[e] & 'hF, "before the FFT entry of burst", first + 1);
+    end
+  endtask
+
   // State before the first edge
 
   task automatic clear_state();
@@ -1187,6 +1262,17 @@ module brx_tb;
     long_ring_request = -1;
     long_ring_stage = 0;
     long_ring_done = 0;
+    late_grant_burst = -1;
+    late_grant_periods = 0;
+    late_grant_request = -1;
+    late_grant_stage = 0;
+    late_grant_release_edge = 0;
+    late_grant_release_time = -1.0;
+    late_grant_entry_time = -1.0;
+    late_grant_accept_earliest = 0.0;
+    late_grant_waiting = 0;
+    late_grant_pairs = 0;
+    late_grant_placed = 0;
     collect_ops = 0;
     collect_ops_sent = 0;
     hold_ops = 0;
@@ -1292,6 +1378,8 @@ module brx_tb;
       burst_max_gap[b] = 0;
       burst_cut[b] = 0;
       burst_events_left[b] = 0;
+      late_grant_second[b] = 0;
+      registers_written[b] = 0;
       segment_received[b] = 0;
       segment_first_cycle[b] = -1;
       segment_last_cycle[b] = -1;
@@ -1342,12 +1430,10 @@ module brx_tb;
     relabel_contexts();
     build_bursts();
     build_operations();
+    plan_late_grants();
     choose_late_burst();
     choose_long_ring_pair();
     plan_timed_actions();
-    if (extra_ring_resets && ring_count != event_count) begin
-      extra_ring_resets = 0;
-    end
 
     // Drive idle inputs with both resets asserted
     core_rst_n = 1'b0;
@@ -1552,7 +1638,7 @@ module brx_tb;
     attempt_target.delete();
 
     // The long forms
-    if (event_long[event_index]) begin
+    if (event_long[event_index] || event_late_grant[event_index]) begin
       attempt_moment.push_back(MOMENT_IDLE);
       attempt_target.push_back(0);
       if (event_kind[event_index] == 0) begin
@@ -1586,6 +1672,9 @@ module brx_tb;
   endtask
 
   function automatic bit event_moment_reached();
+    if (event_late_grant[event_index] && !group_done[event_burst[event_index] + 1]) begin
+      return 0;
+    end
     return moment_reached(event_burst[event_index], attempt_moment[event_attempt], attempt_target[event_attempt]);
   endfunction
 
@@ -1612,7 +1701,14 @@ module brx_tb;
       long_ring_request = ring_reset_requests;
       long_ring_stage = 1;
     end
-    if (event_attempt + 1 == event_attempts || event_attempt == 0 || event_long[event_index]) begin
+    if (event_late_grant[event_index]) begin
+      late_grant_burst = event_burst[event_index];
+      late_grant_periods = event_data[event_index] & 'hF;
+      late_grant_request = ring_reset_requests;
+      late_grant_stage = 1;
+    end
+    if (event_attempt + 1 == event_attempts || event_attempt == 0 || event_long[event_index]
+        || event_late_grant[event_index]) begin
       $display("cycle %0d: %s reset %0d in burst %0d, moment %0d (target %0d), attempt %0d of %0d",
                core_cycle, kind == 0 ? "core" : (kind == 1 ? "ring" : "core and ring"), event_index,
                event_burst[event_index], attempt_moment[event_attempt], attempt_target[event_attempt],
@@ -1707,7 +1803,7 @@ module brx_tb;
     if (!extra_ring_resets || burst >= burst_count) begin
       return;
     end
-    if (burst_events_left[burst] > 0 || burst_cut[burst]) begin
+    if (burst_events_left[burst] > 0 || burst_cut[burst] || registers_written[burst] || late_grant_second[burst]) begin
       extra_ring_burst++;
       extra_ring_stage = 0;
       return;
@@ -2129,6 +2225,15 @@ module brx_tb;
     if (long_ring_burst >= 0 && burst == long_ring_burst + 1 && long_ring_stage == 2 && group_open[burst]) begin
       return 1;
     end
+
+    // Likewise the first burst of a late grant starts once its ring reset
+    // acts, and the second directly after the first
+    if (burst + 1 < burst_count && late_grant_second[burst + 1]) begin
+      return late_grant_burst == burst && late_grant_stage >= 2 && ring_cycle > ring_reset_first_edge + RING_RESET_ACTS;
+    end
+    if (late_grant_second[burst] && late_grant_burst + 1 == burst && late_grant_stage >= 2 && group_open[burst]) begin
+      return 1;
+    end
     return start_beat_due(burst);
   endfunction
 
@@ -2164,6 +2269,10 @@ module brx_tb;
     end
     if (timed_beat(index)) begin
       return timed_stage == 2 && timed_burst == burst && $realtime + period_ns / 2.0 >= timed_accept_earliest;
+    end
+    if (late_grant_beat(index)) begin
+      return (late_grant_stage == 3 || late_grant_stage == 4) && late_grant_burst + 1 == burst
+             && $realtime + period_ns / 2.0 >= late_grant_accept_earliest;
     end
     if (burst < 0 || index != burst_first_beat[burst]) begin
       return 1;
@@ -2231,6 +2340,10 @@ module brx_tb;
       burst_beat127_cycle[burst] = core_cycle;
       last_beat127_burst = burst;
       note_fft_entry(burst, exact_entry);
+      if (late_grant_second[burst] && late_grant_burst + 1 == burst) begin
+        late_grant_entry_time = burst_entry_time[burst];
+        place_late_grant();
+      end
       if (timed_stage == 2 && timed_burst == burst) begin
         timed_stage = 3;
         if ($realtime + period_ns / 2.0 > timed_accept_latest) begin
@@ -2314,6 +2427,9 @@ module brx_tb;
       timed_waiting = timed_stage == 1 && timed_burst == burst && group_done[burst] && input_settled(burst)
                       && !starve_input && event_stage != 2;
     end
+    late_grant_waiting = late_grant_stage == 2 && next_beat < beat_count && late_grant_beat(next_beat)
+                         && group_done[burst_of_beat[next_beat]] && input_settled(burst_of_beat[next_beat])
+                         && !starve_input;
     if (use_gaps && offer && !timed_beat(next_beat)) begin
       if (gap_left > 0) begin
         gap_left--;
@@ -2495,6 +2611,10 @@ module brx_tb;
     if (long_ring_burst >= 0 && !long_ring_done) begin
       bench_fail($sformatf("the long ring reset of burst %0d did not complete", long_ring_burst));
     end
+    if (late_grant_placed != late_grant_pairs) begin
+      bench_fail($sformatf("%0d of %0d late grant ring resets were released in place", late_grant_placed,
+                           late_grant_pairs));
+    end
     if (collect_ops_sent != collect_ops) begin
       bench_fail($sformatf("%0d of %0d invalidates were sent in their burst's own collect after beat %0d",
                            collect_ops_sent, collect_ops, COLLECT_REQUEST_BEAT));
@@ -2600,7 +2720,8 @@ module brx_tb;
       end
     end
     for (int g = 1; g < burst_count; g++) begin
-      if (snapshot_op_of_group[g] >= 0 && (!use_timed_streams || !reaches_fft(g - 1) || g - 1 == late_burst)) begin
+      if (snapshot_op_of_group[g] >= 0 && (!use_timed_streams || !reaches_fft(g - 1) || g - 1 == late_burst
+                                           || late_grant_second[g - 1])) begin
         bench_fail($sformatf("the snapshot invalidate of burst %0d has no timed stream to go in", g));
       end
     end
@@ -2609,13 +2730,14 @@ module brx_tb;
     end
     index = 0;
     for (int b = 0; b < burst_count; b++) begin
-      if (!reaches_fft(b) || b == late_burst) begin
+      if (!reaches_fft(b) || b == late_burst || late_grant_second[b]) begin
         continue;
       end
       if (use_timed_streams) begin
         timed_kind[b] = 0;
         timed_offset[b] = hold_op_of_group[b + 1] ? HOLD_OFFSET : (b + seed) % 10 - 1;
-      end else if (use_timed_ring_resets && burst_events_left[b] == 0 && index < 3) begin
+      end else if (use_timed_ring_resets && burst_events_left[b] == 0 && index < 3 && !registers_written[b]
+                   && !(b + 1 < burst_count && registers_written[b + 1])) begin
         timed_kind[b] = 1;
         timed_offset[b] = ((seed >= 3 ? seed - 3 : seed) * 3 + index) % 10 - 3 + GRANT_FIRST;
         index++;
@@ -3082,12 +3204,18 @@ module brx_tb;
     if (burst_events_left[burst] > 0 && !burst_cut[burst]) begin
       return 0;
     end
+
+    // Hold the writes back until the ring resets added to this burst are over
+    if (extra_ring_resets && (extra_ring_burst <= burst || ring_reset_served < ring_reset_requests)) begin
+      return 0;
+    end
     if (burst_cut[burst]) begin
       return 1;
     end
     case (phase)
       // Past the latest grant by one ring_clk edge, or well into training
-      0: return (burst_entry_exact[burst]
+      // A late grant's second burst can be granted long after its entry.
+      0: return (burst_entry_exact[burst] && !late_grant_second[burst]
                  && $realtime >= burst_entry_time[burst] + (GRANT_LAST + 1.5) * 2.0 * RING_HALF_NS)
                 || accepted > COLLECT_BEATS + 200 || finished;
       1: return (burst_beat127_cycle[burst] >= 0 && core_cycle >= burst_beat127_cycle[burst] + 400)
@@ -3277,6 +3405,13 @@ module brx_tb;
         $display("cycle %0d: ring reset held for %0d ring_clk cycles across the FFT entries of bursts %0d and %0d",
                  core_cycle, LONG_RING_RESET_CYCLES, long_ring_burst, long_ring_burst + 1);
       end
+      if (late_grant_stage == 1 && ring_reset_served + 1 == late_grant_request) begin
+        late_grant_stage = 2;
+        $display("cycle %0d: ring reset held for the late grant of burst %0d", core_cycle, late_grant_burst);
+      end
+    end
+    if (late_grant_stage == 2 && late_grant_waiting && ring_reset_left == 0) begin
+      schedule_late_grant_release();
     end
     if (ring_reset_left > 0) begin
       if (ring_rst_n) begin
@@ -3290,6 +3425,9 @@ module brx_tb;
       end
       ring_rst_n = 1'b0;
       ring_reset_left--;
+    end else if (!ring_rst_n && (late_grant_stage == 2
+                                 || (late_grant_stage == 3 && ring_cycle < late_grant_release_edge))) begin
+      ring_rst_n = 1'b0;
     end else if (!ring_rst_n) begin
       ring_rst_n = 1'b1;
       ring_reset_release_edge = ring_cycle;
@@ -3297,7 +3435,69 @@ module brx_tb;
       if (long_ring_stage == 2) begin
         finish_long_ring_reset();
       end
+      if (late_grant_stage == 3) begin
+        release_late_grant();
+      end
     end
+  endtask
+
+  // Beat 127 of a late grant's second burst waits for the release
+  function automatic bit late_grant_beat(input int index);
+    int burst;
+    burst = burst_of_beat[index];
+    return burst >= 0 && late_grant_second[burst] && index == burst_first_beat[burst] + COLLECT_BEATS - 1;
+  endfunction
+
+  // Pick the release edge of a late grant once beat 127 of the second burst
+  // is ready, and the window for taking the beat, so that its FFT entry falls
+  // the asked number of periods after the first posedge that samples
+  // ring_rst_n high. While beat 127 waits, burst_ready is high every other
+  // cycle, so the beat can be taken one edge after it is first offered.
+  task automatic schedule_late_grant_release();
+    real ring_period;
+    real release_time;
+    real lowest;
+    real highest;
+    real fraction;
+    ring_period = 2.0 * RING_HALF_NS;
+    late_grant_release_edge = ring_cycle + LATE_GRANT_LEAD;
+    release_time = $realtime + LATE_GRANT_LEAD * ring_period + RING_HALF_NS;
+    lowest = release_time + late_grant_periods * ring_period + 0.25 - POP_DELAY * period_ns;
+    highest = release_time + (late_grant_periods + 1) * ring_period - 0.25 - POP_DELAY * period_ns;
+    fraction = real'((late_grant_burst * 3 + seed) % 5) / 5.0;
+    late_grant_accept_earliest = lowest + fraction * (highest - lowest - 2.0 * period_ns);
+    late_grant_stage = 3;
+  endtask
+
+  task automatic release_late_grant();
+    late_grant_release_time = $realtime + RING_HALF_NS;
+    late_grant_stage = 4;
+    $display("cycle %0d: ring reset of the late grant released, %0d cycles after beat 127 of burst %0d", core_cycle,
+             core_cycle - burst_beat127_cycle[late_grant_burst], late_grant_burst);
+    place_late_grant();
+  endtask
+
+  // Check the FFT entry of the second burst against the release
+  task automatic place_late_grant();
+    int second;
+    int offset;
+    if (late_grant_release_time < 0.0 || late_grant_entry_time < 0.0) begin
+      return;
+    end
+    second = late_grant_burst + 1;
+    offset = -entry_offset(late_grant_release_time, late_grant_entry_time);
+    if (!burst_entry_exact[second] || offset != late_grant_periods) begin
+      bench_error($sformatf("the late grant ring reset was released %0d ring_clk periods before the FFT entry of burst %0d, not %0d",
+                            offset, second, late_grant_periods));
+    end else begin
+      late_grant_placed++;
+      $display("cycle %0d: ring reset released %0d ring_clk periods (%0.3f ns) before the FFT entry of burst %0d",
+               core_cycle, offset, late_grant_entry_time - late_grant_release_time, second);
+    end
+    late_grant_stage = 0;
+    late_grant_burst = -1;
+    late_grant_release_time = -1.0;
+    late_grant_entry_time = -1.0;
   endtask
 
   // Both bursts of a long ring reset must have entered the FFT and left it

@@ -9,7 +9,7 @@ import brx_model
 import channel
 
 CASES_PATH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-MAX_BEATS = 24000
+MAX_BEATS = 32000
 
 # Bits of an INVALIDATE operation's data that the node ignores and the
 # testbench reads as a request for the frame's place: bit 15 inside the
@@ -24,6 +24,12 @@ HOLD_REQUEST = 0x2000
 # its own: core resets that act while a beat and a symbol are offered, or a
 # ring reset held across the FFT entries of its burst and the next
 LONG_FORM = 0x8000
+
+# Bit 14 of a ring reset event's data asks the testbench to hold the reset
+# from the burst's collect and release it a number of ring_clk periods (bits
+# 3:0) before the FFT entry of the next burst
+LATE_GRANT = 0x4000
+LATE_GRANT_PERIODS = 0x000F
 
 
 @dataclasses.dataclass
@@ -398,6 +404,23 @@ def saturate(taps=brx_model.TAPS):
     return case
 
 
+# Late grants of the resets case, by ring_clk periods from the release to the
+# FFT entry, with the configuration that the burst before each takes. The
+# short bursts end in the preamble.
+LATE_GRANT_OFFSETS = (5, 6, 7, 8)
+LATE_GRANT_SETTINGS = (
+    (brx_model.ADDRESS_PLL_PREAMBLE, 0x0022),
+    (brx_model.ADDRESS_PLL_PAYLOAD, 0x0012),
+    (brx_model.ADDRESS_STEP_PREAMBLE, 0x0004),
+    (brx_model.ADDRESS_STEP_PAYLOAD, 0x0007),
+    (brx_model.ADDRESS_SEARCH_WINDOW, 0x0030),
+    (brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXX * brx_model.TAPS + 1), 880),
+    (brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HXY * brx_model.TAPS) + 1, 0xFFC0),
+    (brx_model.ADDRESS_TAP_BASE + 2 * (brx_model.HYY * brx_model.TAPS + 1), 1160),
+)
+SHORT_BURST_BEATS = 136
+
+
 def resets():
     rng = numpy.random.default_rng(606)
     case = Case("resets")
@@ -423,6 +446,22 @@ def resets():
     write(case.operations, 7, brx_model.EVENT_RING_RESET, LONG_FORM)
     for payload in (4, 4, 40):
         burst = onu.burst(payload)
+        case.add(burst.beats, burst.truth)
+
+    # Late grants: a short burst takes a configuration other than the reset
+    # values, the next short burst enters the FFT under a ring reset, and the
+    # burst after it, on a context of its own, enters the FFT while the grant
+    # that the reset delayed closes
+    taker = Onu(numpy.random.default_rng(608), 5, 1 / 16)
+    for pair, periods in enumerate(LATE_GRANT_OFFSETS):
+        first = len(case.truth_by_burst)
+        for address, data in LATE_GRANT_SETTINGS:
+            write(case.operations, first, address, data)
+        case.add(cut(taker.burst(0).beats, SHORT_BURST_BEATS))
+        write(case.operations, first + 1, brx_model.EVENT_RING_RESET, LATE_GRANT | periods)
+        case.add(cut(taker.burst(0).beats, SHORT_BURST_BEATS))
+        fresh = Onu(numpy.random.default_rng(609 + pair), 30 + pair, -1 / 16)
+        burst = fresh.burst(16)
         case.add(burst.beats, burst.truth)
     return case
 
@@ -538,6 +577,7 @@ def check(case):
         if without_operations(case, lambda op: op not in core) == symbols:
             problems.append("output does not depend on the core resets")
         problems.extend(long_form_problems(case))
+        problems.extend(late_grant_problems(case))
     return problems
 
 
@@ -636,6 +676,42 @@ def long_form_problems(case):
                        if other.address < brx_model.EVENT_CORE_RESET and other.burst <= burst.index + 1]
             if written:
                 problems.append(f"the long ring reset of burst {burst.index} follows ring writes")
+    return problems
+
+
+def late_grant_problems(case):
+    # Each late grant's burst b enters the FFT after a burst that took a
+    # configuration other than the reset values, and burst b + 1, which takes
+    # the reset values, would give other symbols with that configuration
+    engine = case.engine
+    problems = []
+    grants = [operation for operation in case.operations
+              if operation.address >= brx_model.EVENT_CORE_RESET and operation.data & LATE_GRANT]
+    if case.name == "resets" and not grants:
+        problems.append("no late grant")
+    for operation in grants:
+        index = operation.burst
+        name = f"the late grant of burst {index}"
+        if operation.address != brx_model.EVENT_RING_RESET or operation.data & ~(LATE_GRANT | LATE_GRANT_PERIODS):
+            problems.append(f"{name} is not on a ring reset, or sets other data bits")
+            continue
+        if index < 1 or index + 2 > len(engine.bursts):
+            problems.append(f"{name} has no burst before or after it")
+            continue
+        before, burst, following = engine.bursts[index - 1:index + 2]
+        shared = [other for other in case.operations if other is not operation and other.burst in (index, index + 1)]
+        if shared:
+            problems.append(f"{name} shares its bursts with other ring operations")
+        if before.config is None or burst.config is None:
+            problems.append(f"{name} follows no snapshot, or its burst does not enter the FFT")
+        elif burst.config == brx_model.RingRegisters().snapshot()[0]:
+            problems.append(f"{name} follows a snapshot of the reset values")
+        if following.symbol_count == 0:
+            problems.append(f"{name} has no payload after it")
+            continue
+        kept = brx_model.run(case.beats, [other for other in case.operations if other is not operation])
+        if burst_symbols(kept, index + 1) == burst_symbols(engine, index + 1):
+            problems.append(f"burst {index + 1}'s output is the same with the configuration before {name}")
     return problems
 
 

@@ -536,6 +536,22 @@ def test_case_checks_reject_misplaced_long_forms():
         "the long ring reset of burst 9 follows ring writes"]
 
 
+def test_case_checks_reject_a_late_grant_that_does_not_show():
+    # Without the configuration before it, the first late grant's second burst
+    # takes the reset values either way
+    case = gen_cases.resets()
+    grant = next(operation for operation in case.operations
+                 if operation.address == brx_model.EVENT_RING_RESET and operation.data & gen_cases.LATE_GRANT)
+    case.operations = [operation for operation in case.operations if operation.burst != grant.burst - 1]
+    case.operations.append(brx_model.RingOperation(grant.burst + 1, brx_model.ADDRESS_INVALIDATE, 9))
+    case.run()
+    name = f"the late grant of burst {grant.burst}"
+    assert gen_cases.late_grant_problems(case) == [
+        f"{name} shares its bursts with other ring operations",
+        f"{name} follows a snapshot of the reset values",
+        f"burst {grant.burst + 1}'s output is the same with the configuration before {name}"]
+
+
 def test_ring_case_writes_each_tap_part_alone():
     # The ring case's lone writes cover both parts of every tap, and the check
     # names a part that loses its lone write, or whose write gets a partner

@@ -344,10 +344,50 @@ beyond the bench's own, and are fixed in release 1.2.1.
        attempt undecided, and its request is still high at the second, so
        the assertion stopped a legal simulation.
      - low
-     - The assertion accepts a request still high from an undecided attempt,
-       and one that falls at an entry whose edge sees the grant.
+     - The assertion accepts a request still high from an undecided attempt.
+       Release 1.2.1 also accepted a request that falls at an entry whose
+       edge sees the grant, which hid F4, and release 1.2.2 replaced that
+       term with F4's pending raise.
      - ``backpressure`` run and ``resets`` runs, a ring reset of 1,650
        ``ring_clk`` cycles over two bursts sent back to back
+
+Faults found after release 1.2.1
+--------------------------------
+
+This fault was found in release 1.2.1's RTL by a sweep of the ring reset's
+release from the ports, and is fixed in release 1.2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F4
+     - A request still high through a ring reset is granted after it. Where
+       that burst is past stage 6, the core gives the attempt up, and the
+       acknowledge stays high until the handshake closes. A burst that
+       entered the FFT in that time could not raise its request, and nothing
+       raised it later, so it took no snapshot and ran with the
+       configuration from before the reset. ``request_at_entry`` accepted
+       this where the grant reached the core at the entry edge, and
+       ``decided_before_release`` fired on a legal new request raised just
+       after the acknowledge synchronizer fell.
+     - medium
+     - An entry whose raise is blocked leaves a raise pending, which raises
+       the request at the first edge that sees the acknowledge and ``taken``
+       low, in FFT stages 0 to 6. ``request_at_entry`` accepts a burst
+       without a request only with the raise pending, a new assertion
+       (``raise_in_window``) fails a pending raise still unserved at stage 7,
+       and ``decided_before_release`` fails only an attempt that was already
+       waiting at the edge that cleared the acknowledge.
+     - ``resets`` runs, seeds 3 to 6: four bursts that enter the FFT as the
+       late grant of a ring reset closes, released 5 to 8 ``ring_clk``
+       periods before the entry, after a burst that took a configuration
+       other than the reset values
 
 Warm start review
 -----------------

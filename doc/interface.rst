@@ -184,6 +184,10 @@ and invalidates go with the next burst's. If the acknowledge comes after FFT
 stage 7 has begun, which only a ring reset can cause, the core gives the
 attempt up and the burst keeps the configuration it has. The pending
 invalidates then stay pending for the next snapshot.
+If a burst enters the FFT while the acknowledge of an earlier attempt is
+still high, which also only a ring reset can cause, the core raises the
+request at the first edge at which it sees the acknowledge low, and the grant
+follows as it does after an entry.
 
 Where requests meet
 -------------------
@@ -222,7 +226,11 @@ a ring reset in mid-transfer                           the acknowledge is cleare
                                                        has decided by then. The queued writes are
                                                        discarded with the registers and the pending
                                                        bits, and a request still high is granted
-                                                       after the reset, from the reset values
+                                                       after the reset, from the reset values. A
+                                                       burst that enters the FFT while that grant
+                                                       closes requests once the acknowledge has
+                                                       fallen, and takes the reset values with any
+                                                       write taken before its own grant
 a core reset in mid-burst                              the burst is lost, with no save; the symbols
                                                        already taken stand
 a ring reset in mid-burst                              the burst keeps the configuration it has

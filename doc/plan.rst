@@ -708,7 +708,15 @@ A ring reset clears the acknowledge flop at its first register stage, two
 write queue, and the ring side grants nothing while any stage of the reset is
 asserted. The core decides within four ``core_clk`` cycles of the grant, and
 the registers are reset no earlier than three ``ring_clk`` edges after it, so
-the core never copies a register that is being reset. A core reset drops the
+the core never copies a register that is being reset. A request still high
+through the reset is granted after it, and that grant can close as the next
+burst enters the FFT, with the acknowledge or ``taken`` still high at the
+entry edge. The entry then cannot raise the request. It leaves a raise
+pending instead, which raises the request at the first edge that sees both
+low, while the burst is in FFT stages 0 to 6. The handshake closes within
+five ``ring_clk`` edges of the grant, far inside the 939 cycles before
+stage 7, so that burst also takes one snapshot, from the reset values and any
+write taken before its grant. A core reset drops the
 request and ``taken``. The ring side then keeps the pending bits if it did
 not see ``taken``, and they are applied again at the next snapshot, which is
 harmless because a core reset leaves every context invalid.

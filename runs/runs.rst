@@ -45,4 +45,6 @@ release 1.2, brx     sign-off        +18.2   0        +7.9     0         0    - 
 release 1.2, grade   sign-off        +19.9   0        +5.4     0         0    -         `Release 1.2 <release_1_2.rst>`_
 release 1.2.1 brx    sign-off        +12.5   0        +1.1     0         0    -         `Release 1.2.1 <release_1_2_1.rst>`_
 release 1.2.1 grade  sign-off        +13.2   0        +8.5     0         0    -         `Release 1.2.1 <release_1_2_1.rst>`_
+release 1.2.2 brx    sign-off        +16.2   0        +8.4     0         0    -         `Release 1.2.2 <release_1_2_2.rst>`_
+release 1.2.2 grade  sign-off        +17.6   0        +9.4     0         0    -         `Release 1.2.2 <release_1_2_2.rst>`_
 ===================  ==============  ======  =======  =======  ========  ===  ========  ====================================

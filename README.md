@@ -10,38 +10,36 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design of the 1.0 GHz block, release 1.2.1](runs/release_1_2_1.png)
+![Routed design of the 1.0 GHz block, release 1.2.2](runs/release_1_2_2.png)
 
-## Release 1.2.1
+## Release 1.2.2
 
-Release 1.2.1 fixes three faults of release 1.2's RTL and lays both grades
-out again, with release 1.2's outline, pins, limits and flow:
+Release 1.2.2 fixes one fault of release 1.2.1's RTL and lays both grades
+out again, with release 1.2.1's outline, pins, limits and flow. A request
+held high through a ring reset is granted after it. Where that grant closed
+as the next burst entered the FFT, the burst could not raise its request and
+ran without a snapshot, with the configuration from before the reset. Such
+an entry now leaves the raise pending, and the request rises once the
+acknowledge has fallen, so the burst takes the reset values. The resets case
+has a test of it that fails on release 1.2.1's RTL
+(`doc/design_review.rst`, section "Faults found after release 1.2.1").
 
-- `burst_ready` and `sym_valid` fall after the third edge that samples
-  `core_rst_n` low, so that no beat or symbol is taken as the core reset
-  acts. Before, both were still high at the fourth edge, and a beat taken
-  there was lost.
-- An invalidate that a burst's own snapshot applies to its context keeps
-  that burst's save from marking the context valid, so the invalidate wins
-  also when it is taken in the burst's collect.
-- The assertion `request_at_entry` no longer stops the simulation of a legal
-  ring reset held over two FFT entries.
-
-The bench has a test for each, which fails on release 1.2's RTL
-(`doc/design_review.rst`, section "Faults found after release 1.2").
-
-Release 1.2.1 is commit df8cfa7 for both grades, signed off by the
-project's rule. A clean clone of c9a091f, whose RTL is the release's, was
-built from synthesis with `make -j2 signoff THREADS=4` and then moved to
-df8cfa7, whose further changes are the bench, the cases, the documents and
-the sign-off configurations, so that no flow stage ran again. There
+Release 1.2.2 is commit d0d43f5 for both grades, signed off by the project's
+rule. A clean clone of be1f9b1, whose RTL is the release's, was built from
+synthesis with `make -j2 signoff THREADS=4`, recorded there with `--record`,
+and moved to d0d43f5, whose further changes are the bench, the resets case,
+the documents and the record, so that no flow stage ran again. There
 `signoff run ... --release` ended in SIGNOFF PASS for each grade with the
 lock and the record compared, and every own check of `make backend-check`
-passed. The record's figures come from a `--record` run on the same layouts
-at 81b0012, which differs only in the bench, the ring case and the
-documents. At TT on the
-sign-off workload `brx` draws 32.37 mW and `brx_1100` 35.05 mW. The record is
-`runs/release_1_2_1.rst`, and every figure below comes from it.
+passed. At TT on the sign-off workload `brx` draws 32.40 mW and `brx_1100`
+34.71 mW. The record is `runs/release_1_2_2.rst`, and every figure below
+comes from it.
+
+Release 1.2.1 (commit df8cfa7, `runs/release_1_2_1.rst`) fixed three faults
+of release 1.2's RTL: `burst_ready` and `sym_valid` fall before the core
+reset acts, an invalidate that a burst's own snapshot applies keeps that
+burst's save from marking the context valid, and `request_at_entry` allows a
+ring reset held over two FFT entries.
 
 Release 1.2 (commit 59eeba7, `runs/release_1_2.rst`) took power and area out
 of both grades with release 1.1's function: each SRAM's clock is gated by its
@@ -68,41 +66,41 @@ pull-in, and is kept as a record in `doc/plan.rst` and `eco/warm_start`.
 
 Both grades are held to the same limits but the period (`signoff/brx.limits.toml`
 and `signoff/brx_1100.limits.toml`, both locked). Both columns are the
-release 1.2.1 layouts (run release-1.2.1). Figures in parentheses are release
-1.2's (`runs/release_1_2.rst`).
+release 1.2.2 layouts (run release-1.2.2). Figures in parentheses are release
+1.2.1's (`runs/release_1_2_1.rst`).
 
-| target | specification | `brx`, 1.0 GHz, release 1.2.1 | `brx_1100`, 1.1 GHz, release 1.2.1 | from |
+| target | specification | `brx`, 1.0 GHz, release 1.2.2 | `brx_1100`, 1.1 GHz, release 1.2.2 | from |
 |---|---|---|---|---|
-| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.37 mW (32.47; release 1.1: 41.62) | 35.05 mW (34.95; release 1.1: 45.15) | sign-off |
-| power, payload window | plan: 37.7 and 41.1 mW | 37.37 mW (37.47) | 40.83 mW (40.73) | own window run |
-| standard cells' power | plan: 18.40 and 20.82 mW | 18.12 mW (18.22) | 20.63 mW (20.53) | sign-off |
-| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.584, 0.553 mW (0.585, 0.553) | 0.610, 0.570 mW (0.610, 0.570) | sign-off, own leakage session |
-| setup, `func` | slack >= 0 at 1,000 or 909 ps | +12.5 ps SS, +222.0 TT, +275.2 FF (+18.2 SS) | +13.2 ps SS, +142.6 TT, +195.8 FF (+19.9 SS) | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +613.5 ps SS | +618.3 ps SS | sign-off |
-| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +6.6 ps SS, +4.6 TT, +1.1 FF (+7.9 FF) | +16.0 ps SS, +15.5 TT, +8.5 FF (+5.4 FF) | sign-off |
-| `sym_ready` | 0.50 ns budget | +119.3 ps (+97.0) | +48.4 ps (+44.4) | own path classes at SS |
-| SRAM paths | grade: 25 ps beyond the derate | +294.6 ps | +175.4 ps | own path classes at SS |
-| cells | about 50,000 placed | 58,637 at sign-off (58,796) | 60,994 at sign-off (60,937) | sign-off |
-| cell area | plan: 7,620 and 7,791 um2 | 7,612.0 um2 (7,621.0) | 7,825.3 um2 (7,806.6) | sign-off |
-| hold buffers | plan: 5,120 and 5,110 | 5,022 (5,190) | 5,252 (5,315) | sign-off's instances |
-| utilization | 53% (grade: reported) | 52.81% of the outline at the floorplan | 52.82% of the outline at the floorplan | floorplan check |
-| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table | the same outline; pins and pin order equal (`make views-compare`) | floorplan check, `make views-compare` |
-| SLVT share | at most 28% of cells | 0.4% (0.5%) | 4.2% (4.3%) | own target check |
-| gated flops | at least 85%, stall among the enables | 89.3% of 4,223 flops | 89.3% of 4,223 flops | own target check |
-| insertion delay | at most 350 ps at SS | 255.6 ps | 257.9 ps | own clock report |
-| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 60.8 ps (62.1); sign-off 37.6 ps, ports 18.3 ps | 65.8 ps (62.3); sign-off 42.1 ps, ports 18.5 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 48.2 ps core_clk, 31.3 ps ring_clk | 56.8 ps core_clk, 35.2 ps ring_clk | own clock report |
-| IR drop | 3% per rail | 0.69% | 0.76% | sign-off |
-| wire length | - | 256,462 um | 259,694 um | sign-off |
+| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.40 mW (32.37; release 1.1: 41.62) | 34.71 mW (35.05; release 1.1: 45.15) | sign-off |
+| power, payload window | plan: 37.7 and 41.1 mW | 37.42 mW (37.37) | 40.38 mW (40.83) | own window run |
+| standard cells' power | plan: 18.40 and 20.82 mW | 18.15 mW (18.12) | 20.29 mW (20.63) | sign-off |
+| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.585, 0.554 mW (0.584, 0.553) | 0.604, 0.566 mW (0.610, 0.570) | sign-off, own leakage session |
+| setup, `func` | slack >= 0 at 1,000 or 909 ps | +16.2 ps SS, +211.0 TT, +266.4 FF (+12.5 SS) | +17.6 ps SS, +121.3 TT, +176.7 FF (+13.2 SS) | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +563.0 ps SS | +617.9 ps SS | sign-off |
+| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +30.5 ps SS, +19.8 TT, +8.4 FF (+1.1 FF) | +26.6 ps SS, +19.0 TT, +9.4 FF (+8.5 FF) | sign-off |
+| `sym_ready` | 0.50 ns budget | +115.2 ps (+119.3) | +19.6 ps (+48.4) | own path classes at SS |
+| SRAM paths | grade: 25 ps beyond the derate | +258.1 ps | +129.7 ps | own path classes at SS |
+| cells | about 50,000 placed | 59,047 at sign-off (58,637) | 60,438 at sign-off (60,994) | sign-off |
+| cell area | plan: 7,620 and 7,791 um2 | 7,636.2 um2 (7,612.0) | 7,761.6 um2 (7,825.3) | sign-off |
+| hold buffers | plan: 5,120 and 5,110 | 5,301 (5,022) | 5,204 (5,252) | sign-off's instances |
+| utilization | 53% (grade: reported) | 52.84% of the outline at the floorplan | 52.86% of the outline at the floorplan | floorplan check |
+| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table, equal to release 1.2.1's views | the same outline; pins and pin order equal to the 1.0 GHz block's and to release 1.2.1's (`make views-compare`) | floorplan check, `make views-compare` |
+| SLVT share | at most 28% of cells | 0.6% (0.4%) | 3.6% (4.2%) | own target check |
+| gated flops | at least 85%, stall among the enables | 89.3% of 4,224 flops | 89.3% of 4,224 flops | own target check |
+| insertion delay | at most 350 ps at SS | 247.9 ps | 251.1 ps | own clock report |
+| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 53.7 ps (60.8); sign-off 33.4 ps, ports 17.3 ps | 62.1 ps (65.8); sign-off 33.7 ps, ports 15.5 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 43.4 ps core_clk, 33.3 ps ring_clk | 46.9 ps core_clk, 33.8 ps ring_clk | own clock report |
+| IR drop | 3% per rail | 0.69% | 0.77% | sign-off |
+| wire length | - | 257,374 um | 260,033 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in 151 of the 153 drawn windows (sign-off's draw and 13 seeded draws); LVS clean | 0 judged markers in 151 of the 153 drawn windows (the same draws); LVS clean | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in 152 of the 153 drawn windows (sign-off's draw and 13 seeded draws); LVS clean | 0 judged markers in 149 of the 153 drawn windows (the same draws); LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
 | PLL and LMS loop latency | at most 12 and 10 cycles | 9 and 7 | 9 and 7 | plan, model test |
 | coverage | 90% of lines and branches | 99.1%, 98.9% | 99.1%, 98.9% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off |
-| scan shift | every chain | 16 chains, 4,223 flops | 16 chains, 4,223 flops | own scan shift |
+| scan shift | every chain | 16 chains, 4,224 flops | 16 chains, 4,224 flops | own scan shift |
 | four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | own four-state simulation |
 
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
@@ -110,17 +108,15 @@ that the release runs recorded.
 
 ## Open
 
-- The grade is over the plan in hold buffers (5,252 against 5,110), cells
-  (60,994 against 60,650), cell area (7,825.3 against 7,791 um2) and leakage
-  at TT (0.610 against 0.600 mW). The 1.0 GHz block now meets the plan in all
-  four. No second attempt was made at the grade's.
-- Setup at SS is +12.5 ps at 1.0 GHz and +13.2 ps in the grade, below the
-  route stage's 20 ps margin, the 1.0 GHz block's worst hold at FF is
-  +1.1 ps, and the grade's clock pin slew at TT is 56.8 ps against 60 ps. All
-  are met, with less room than in release 1.2.
-- Release 1.2.1's views were compared between the grades but not with
-  release 1.2's, which were not kept. The pins are placed from the same
-  frozen table (`flow/pins.tcl`), unchanged since release 1.2.
+- The 1.0 GHz block is over the plan in cells (59,047 against 58,700), cell
+  area (7,636.2 against 7,620 um2) and hold buffers (5,301 against 5,120),
+  and the grade in hold buffers (5,204 against 5,110) and leakage at TT
+  (0.604 against 0.600 mW). Each layout of the same flow lands on either
+  side of these figures (release 1.2.1 met the 1.0 GHz block's three). No
+  attempt was made at them in release 1.2.2.
+- Setup at SS is +16.2 ps at 1.0 GHz and +17.6 ps in the grade, below the
+  route stage's 20 ps margin, and the grade's `sym_ready` path keeps
+  +19.6 ps of its 0.50 ns budget. Both are met.
 - Every power figure rests on the kit's abstract SRAM view, whose clock
   energy does not depend on the enable. With a macro whose clock energy
   followed its enable, the SRAM clock gates would save nothing, and the
@@ -132,12 +128,12 @@ that the release runs recorded.
 - The detailed router does not repeat exactly between builds on 8 threads
   (`runs/repeat_1000.rst`), so a rebuild can differ from the release by a few
   nets and a few tenths of a picosecond. Two builds of the 1.0 GHz block in
-  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.1 was built
+  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.2 was built
   once.
 - DRC judges windows of 10 um. On the release layouts, sign-off's draw and
-  13 seeded draws judged 151 of the 153 drawable windows of each grade, each
-  with no judged marker. The 45 windows over the four SRAMs are never drawn,
-  since the SRAMs have no layout.
+  13 seeded draws judged 152 of the 153 drawable windows of the 1.0 GHz
+  block and 149 of the grade's, each with no judged marker. The 45 windows
+  over the four SRAMs are never drawn, since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are
   estimates. The grade holds 25 ps of setup beyond the 10% derate on them,
@@ -147,6 +143,15 @@ that the release runs recorded.
   entry joins is not seen at the ports, the write queue's second entry is
   never filled, and the edge-4 grant does not occur in a zero-delay
   simulation.
+- The late-grant test of the resets case places each release by a fixed
+  number of `ring_clk` periods before the FFT entry. The window in which the
+  grant closes at the entry follows the clock ratio and the synchronizers'
+  depth, which the generator cannot see, so a change to either can move the
+  window away from the four releases. On release 1.2.1's RTL the release
+  5 periods before the entry passed at 1.0 GHz on two of the four seeds.
+  The timed beat-127 offers of the `ring` and `ringstall` runs can wait one
+  edge more than asked while `burst_ready` alternates, and are checked only
+  for coming late.
 - The tone is searched on the X polarization only, as the requirements say.
   A polarization state that turns the preamble's head entirely into Y hides
   the tone. The channel model keeps at least a quarter of the tone power on
@@ -193,8 +198,9 @@ database (`make early`). The grade's placement, floorplan check and early
 sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
 CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
 threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
-A clean-clone trial of `.ci/run` at 81b0012 passed in 17.2 minutes at 2
-threads, beside release 1.2.1's sign-off runs.
+Clean-clone trials of `.ci/run` with release 1.2.2's bench and cases passed
+in 14.4 minutes at 2 threads (4363db5, beside the layout build) and in
+11.3 minutes at 4 threads (c77dcba, beside DRC draws).
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as

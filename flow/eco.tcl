@@ -41,6 +41,11 @@ set hold_margin_ps 5
 # session would drop the router's patches from the wires that the
 # incremental route keeps, and the router then found over 500,000
 # violations on a trial.
+# The nets that the hold buffer recovery below merges are estimated from
+# placement one at a time, which needs every net estimated first: the
+# estimator crashed on a single net without it. The extraction then
+# replaces every estimate.
+estimate_parasitics -placement
 read_spef -corner slow $flow_dir/6_final.spef
 read_spef -corner fast $flow_dir/6_final.spef
 file delete $report_dir/7_eco_timing.txt
@@ -257,6 +262,20 @@ foreach {check delay} {setup max hold min} {
     }
   }
 }
+
+# Take out the hold buffers that the extracted timing shows to be spare
+# (flow/hold_recovery.tcl). The margin covers sign-off's reading of the
+# worst hold at FF, which was 4.4 ps under the flow's extraction on release
+# 1.2.1's 1.0 GHz layout, and the 4 to 6 ps by which flat timing at a top
+# can read hold inside a block worse than the block alone (signoff help
+# closing, ASAP7). A driver with less than the route stage's 20 ps of
+# setup at SS keeps its buffers.
+source flow/hold_recovery.tcl
+set hold_recovery_margin_ps 15
+set hold_recovery_setup_floor_ps 20
+set hold_merged [recover_hold_buffers $hold_recovery_margin_ps $hold_recovery_setup_floor_ps 10]
+lappend touched {*}$hold_merged
+puts "eco: hold buffer recovery changed [llength $hold_merged] nets"
 
 # Nothing is resized or buffered here. Sign-off's extraction of final-4's
 # final stage read hold at +3.7 ps where the flow's read -0.6 ps (a scan

@@ -1108,15 +1108,23 @@ Downsizing on paths with slack
   without it.
 
 Hold buffers at their cause
-  Of the 4,589 hold buffers (grade 4,576), only 1,171 (934) sit in chains
-  whose endpoints would fail at sign-off without them. The rest answer the
-  clock tree and route stages' margins of 10 and 20 ps, which cover the
+  Of release 1.1's 4,589 hold buffers (grade 4,576), only 1,171 (934) sat in
+  chains whose endpoints would fail at sign-off without them. The rest answer
+  the clock tree and route stages' margins of 10 and 20 ps, which cover the
   error of placement and global-route parasitics against extraction (up to
-  10 ps of hold at FF). The margins stay, so these buffers stay until hold is
-  repaired on extracted parasitics after routing, which moves cells and
-  routes them again (on final-4 such an ECO ended with 26 violations). That
-  is dropped for this release. The classes that fail without buffers are
-  costed at their cause:
+  10 ps of hold at FF), and the route stage repairs again on each new global
+  route that it draws. How many of them a layout gets follows its estimates
+  and its route rounds, not what its extraction needs. The margins stay, and
+  the ECO stage takes out, on the extracted layout, every hold buffer whose
+  paths keep 15 ps of hold at SS and FF without it
+  (``flow/hold_recovery.tcl``). The 15 ps covers sign-off reading the worst
+  hold at FF up to 4.4 ps under the flow's extraction, and the 4 to 6 ps by
+  which flat timing at a top can read hold inside a block worse than the
+  block alone. The buffers on a port's path stay, so that the views' port
+  timing keeps its buffers, and so do those whose driver has less than 20 ps
+  of setup at SS. A buffer is taken out, not moved: its loads join its
+  driver's net, no other cell moves, and only the merged nets are routed
+  again. The classes that fail without buffers are costed at their cause:
 
   - SRAM inputs (121 endpoints, 873 buffers): the macros' flat 50 ps hold and
     the 18 ps uncertainty, against a 35 ps path from the context-store stage

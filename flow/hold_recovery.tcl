@@ -24,7 +24,7 @@
 # buffers of that round whose merged nets its path crosses, at the places
 # they had, until none is left. The buffers on a path from or to a port
 # stay, since they set the port budgets that the views carry, and so do
-# those whose driver keeps less than setup_floor_ps of setup at SS, since
+# those whose driver has less than driver_setup_ps of setup at SS, since
 # the driver then takes the buffer's loads and their wire.
 #
 # The buffers are taken out by editing the database, which the timer
@@ -210,7 +210,7 @@ proc put_back_buffer {block record} {
 
 # Take out spare hold buffers, at most round_limit rounds. Returns the
 # names of the nets that the removals changed, for the router.
-proc recover_hold_buffers {margin_ps setup_floor_ps round_limit} {
+proc recover_hold_buffers {margin_ps setup_floor_ps driver_setup_ps round_limit} {
   set block [ord::get_db_block]
   set before {}
   foreach corner {slow fast} {
@@ -238,7 +238,7 @@ proc recover_hold_buffers {margin_ps setup_floor_ps round_limit} {
       if {![string is double -strict $setup]} {
         error "hold_recovery: the driver of $name reads '$setup' for setup"
       }
-      if {$setup < $setup_floor_ps} {
+      if {$setup < $driver_setup_ps} {
         incr kept_for_setup
         continue
       }

@@ -1121,10 +1121,12 @@ Hold buffers at their cause
   hold at FF up to 4.4 ps under the flow's extraction, and the 4 to 6 ps by
   which flat timing at a top can read hold inside a block worse than the
   block alone. The buffers on a port's path stay, so that the views' port
-  timing keeps its buffers, and so do those whose driver has less than 20 ps
-  of setup at SS. A buffer is taken out, not moved: its loads join its
-  driver's net, no other cell moves, and only the merged nets are routed
-  again. The classes that fail without buffers are costed at their cause:
+  timing keeps its buffers, and so do those whose driver has less than 30 ps
+  of setup at SS: the route stage's 20 ps margin, and 10 ps for the loads and
+  the routed wire that the driver takes over. A buffer is taken out, not
+  moved: its loads join its driver's net, no other cell moves, and only the
+  merged nets are routed again. The classes that fail without buffers are
+  costed at their cause:
 
   - SRAM inputs (121 endpoints, 873 buffers): the macros' flat 50 ps hold and
     the 18 ps uncertainty, against a 35 ps path from the context-store stage

@@ -270,12 +270,10 @@ foreach {check delay} {setup max hold min} {
 # can read hold inside a block worse than the block alone (signoff help
 # closing, ASAP7). A driver keeps its buffers where its setup at SS is
 # under 30 ps: the route stage's 20 ps margin, and 10 ps for the buffer's
-# loads and the routed merged net that the driver takes. In a build that
-# asked for 20 ps alone, the worst setup at SS on the flow's extraction fell
-# from +16.2 to +15.7 ps at 1.0 GHz and from +18.5 to +16.6 ps in the
-# grade, and in each the new worst path started at a flop whose output had
-# taken a removed buffer's loads. The step stops if setup at SS ends under
-# its value before or the 20 ps, whichever is lower, on its own estimates.
+# loads and the routed merged net that the driver takes. A buffer goes
+# back if its driver then has less than the 20 ps. The step stops if setup
+# at SS ends under its value before or the 20 ps, whichever is lower, on
+# its own estimates.
 source flow/hold_recovery.tcl
 set hold_recovery_margin_ps 15
 set hold_recovery_setup_floor_ps 20

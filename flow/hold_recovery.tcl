@@ -19,10 +19,14 @@
 # together with another hold buffer that lies ahead of it through buffers
 # and inverters, so that no endpoint of such a chain loses two delays on
 # one reading. After each round the merged nets are estimated from
-# placement and the timing is read again. Any endpoint that then reads
-# under the margin, and under its own slack before the round, gets back the
-# buffers of that round whose merged nets its path crosses, at the places
-# they had, until none is left. The buffers on a path from or to a port
+# placement and every delay is computed again: the estimate of one net
+# does not set its driver's delay stale, and in a build without the new
+# delays, threshold recovery later swapped cells on paths whose slack the
+# removals only seemed to add. Any endpoint that then reads under the
+# margin, and under its own slack before the round, gets back the buffers
+# of that round whose merged nets its path crosses, at the places they
+# had, and so does each buffer whose driver now has less than
+# setup_floor_ps of setup at SS, until none is left. The buffers on a path from or to a port
 # stay, since they set the port budgets that the views carry, and so do
 # those whose driver has less than driver_setup_ps of setup at SS, since
 # the driver then takes the buffer's loads and their wire.
@@ -172,9 +176,14 @@ proc take_out_buffer {block name} {
     lappend terms $term
     lappend loads [list [[$term getInst] getName] [[$term getMTerm] getName]]
   }
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "hold_recovery: the input of $name has no driver"
+  }
   lassign [$inst getLocation] x y
   set record [dict create name $name master [[$inst getMaster] getName] x $x y $y \
-    orient [$inst getOrient] input [$input getName] output [$output getName] loads $loads]
+    orient [$inst getOrient] input [$input getName] output [$output getName] loads $loads \
+    driver [$driver getName /]]
   foreach term $terms {
     $term disconnect
     $term connect $input
@@ -294,6 +303,7 @@ proc recover_hold_buffers {margin_ps setup_floor_ps driver_setup_ps round_limit}
     foreach name $batch {
       estimate_net $block [dict get $out $name input]
     }
+    sta::delays_invalid
 
     # Put back what an endpoint under the margin needs. The timer names
     # nets without the database's escapes.
@@ -324,6 +334,16 @@ proc recover_hold_buffers {margin_ps setup_floor_ps driver_setup_ps round_limit}
           }
         }
       }
+      # and each driver that fell under the setup floor
+      dict for {name record} $out {
+        set setup [get_property [get_pins [dict get $record driver]] slack_max]
+        if {![string is double -strict $setup]} {
+          error "hold_recovery: [dict get $record driver] reads '$setup' for setup"
+        }
+        if {$setup < $setup_floor_ps} {
+          dict set back $name 1
+        }
+      }
       if {![dict size $back]} break
       set nets {}
       foreach name [dict keys $back] {
@@ -337,6 +357,7 @@ proc recover_hold_buffers {margin_ps setup_floor_ps driver_setup_ps round_limit}
       foreach net_name [dict keys $nets] {
         estimate_net $block $net_name
       }
+      sta::delays_invalid
     }
     if {$check > 10} {
       error "hold_recovery: round $round still has endpoints under the margin after 10 checks"

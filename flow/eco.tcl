@@ -458,6 +458,18 @@ if {![llength $touched]} {
   }
 }
 
+# Extract the routed layout before threshold recovery, which judges every
+# path on it. The nets that the route above drew anew carry only this
+# session's estimates. In two builds that recovered thresholds on those,
+# the inverter behind a merged net's driver went to LVT, and the
+# extraction then read that path as the worst setup at SS, 0.5 ps under
+# release 1.2.2's at 1.0 GHz.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/7_eco_routed.spef
+read_spef -corner slow $flow_dir/7_eco_routed.spef
+read_spef -corner fast $flow_dir/7_eco_routed.spef
+
 # Return SLVT cells to LVT where their paths keep the route stage's setup
 # margin, once the routing is complete. The recovered cells keep their
 # wires. Swapped inside the incremental route above, they had their nets
@@ -497,7 +509,6 @@ write_def $flow_dir/7_eco.def
 write_verilog -remove_cells [concat $tap_cell $fillers] $flow_dir/7_eco.v
 
 # Time and measure the changed layout
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/7_eco.spef
 read_spef -corner slow $flow_dir/7_eco.spef

@@ -458,17 +458,21 @@ if {![llength $touched]} {
   }
 }
 
-# Extract the routed layout before threshold recovery, which judges every
-# path on it. The nets that the route above drew anew carry only this
-# session's estimates. In two builds that recovered thresholds on those,
-# the inverter behind a merged net's driver went to LVT, and the
-# extraction then read that path as the worst setup at SS, 0.5 ps under
-# release 1.2.2's at 1.0 GHz.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_eco_routed.spef
-read_spef -corner slow $flow_dir/7_eco_routed.spef
-read_spef -corner fast $flow_dir/7_eco_routed.spef
+# Estimate the nets that the route above drew anew, and compute every
+# delay again, before threshold recovery judges the paths through them. In
+# two builds without this, threshold recovery swapped the inverter behind
+# a merged net's driver to LVT in each grade, and the extraction then read
+# that path as the worst setup at SS, 0.5 ps under release 1.2.2's at
+# 1.0 GHz. An extraction here instead reorders the routed wires, and the
+# GDS streamed from them missed 5 of the database's M2 shapes in a build
+# that tried it.
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    estimate_net $block $name
+  }
+}
+sta::delays_invalid
 
 # Return SLVT cells to LVT where their paths keep the route stage's setup
 # margin, once the routing is complete. The recovered cells keep their
@@ -509,6 +513,7 @@ write_def $flow_dir/7_eco.def
 write_verilog -remove_cells [concat $tap_cell $fillers] $flow_dir/7_eco.v
 
 # Time and measure the changed layout
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/7_eco.spef
 read_spef -corner slow $flow_dir/7_eco.spef

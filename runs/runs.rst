@@ -47,4 +47,10 @@ release 1.2.1 brx    sign-off        +12.5   0        +1.1     0         0    - 
 release 1.2.1 grade  sign-off        +13.2   0        +8.5     0         0    -         `Release 1.2.1 <release_1_2_1.rst>`_
 release 1.2.2 brx    sign-off        +16.2   0        +8.4     0         0    -         `Release 1.2.2 <release_1_2_2.rst>`_
 release 1.2.2 grade  sign-off        +17.6   0        +9.4     0         0    -         `Release 1.2.2 <release_1_2_2.rst>`_
+hold-trials          timing only     +15.8   0        +7.2     -         -    -         `Release 1.2.3 <release_1_2_3.rst>`_
+release 1.2.3-1 brx  sign-off        +15.7   0        +8.4     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
+release 1.2.3-1 grd  sign-off        +16.6   0        +9.3     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
+release 1.2.3-2      ECO stage       -       -        -        -         -    -         `Release 1.2.3 <release_1_2_3.rst>`_
+release 1.2.3-3      ECO stage       +15.7   0        +7.2     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
+RELEASE_ROWS
 ===================  ==============  ======  =======  =======  ========  ===  ========  ====================================

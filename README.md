@@ -12,28 +12,31 @@ store keeps each ONU's taps and PLL state between bursts. The top module is
 
 ![Routed design of the 1.0 GHz block, release 1.2.2](runs/release_1_2_2.png)
 
-## Release 1.2.2
+## Release 1.2.3
 
-Release 1.2.2 fixes one fault of release 1.2.1's RTL and lays both grades
-out again, with release 1.2.1's outline, pins, limits and flow. A request
-held high through a ring reset is granted after it. Where that grant closed
-as the next burst entered the FFT, the burst could not raise its request and
-ran without a snapshot, with the configuration from before the reset. Such
-an entry now leaves the raise pending, and the request rises once the
-acknowledge has fallen, so the burst takes the reset values. The resets case
-has a test of it that fails on release 1.2.1's RTL
-(`doc/design_review.rst`, section "Faults found after release 1.2.1").
+Release 1.2.3 brings the 1.0 GHz block back under the plan's cells, cell
+area and hold buffers, which release 1.2.2's layout had passed. The RTL,
+outline, pins, limits, constraints and every stage before the ECO stage are
+release 1.2.2's. The clock tree and route stages repair hold to margins of
+10 and 20 ps on estimated parasitics, and how many buffers that leaves
+follows each layout's estimates and route rounds: on the extraction of
+release 1.2.1's and 1.2.2's layouts, about 1,450 of the 1.0 GHz block's hold
+buffers were spare either way. The ECO stage now takes out each hold buffer
+whose paths keep 15 ps of hold at SS and FF without it
+(`flow/hold_recovery.tcl`, plan section "Hold buffers at their cause").
+Buffers on a port's path stay, and so do those whose driver has less than
+30 ps of setup at SS. The ECO stage serves both grades, so both were laid
+out again from release 1.2.2's final-stage databases. The cause and the
+mend are in `runs/release_1_2_3.rst`.
 
-Release 1.2.2 is commit d0d43f5 for both grades, signed off by the project's
-rule. A clean clone of be1f9b1, whose RTL is the release's, was built from
-synthesis with `make -j2 signoff THREADS=4`, recorded there with `--record`,
-and moved to d0d43f5, whose further changes are the bench, the resets case,
-the documents and the record, so that no flow stage ran again. There
-`signoff run ... --release` ended in SIGNOFF PASS for each grade with the
-lock and the record compared, and every own check of `make backend-check`
-passed. At TT on the sign-off workload `brx` draws 32.40 mW and `brx_1100`
-34.71 mW. The record is `runs/release_1_2_2.rst`, and every figure below
-comes from it.
+RELEASE_PARAGRAPH
+
+Release 1.2.2 (commit d0d43f5, `runs/release_1_2_2.rst`) fixed one fault
+of release 1.2.1's RTL: a burst that entered the FFT while a late grant
+closed ran without a snapshot, with the configuration from before a ring
+reset. Such an entry now leaves the raise pending, and the request rises
+once the acknowledge has fallen (`doc/design_review.rst`, section "Faults
+found after release 1.2.1").
 
 Release 1.2.1 (commit df8cfa7, `runs/release_1_2_1.rst`) fixed three faults
 of release 1.2's RTL: `burst_ready` and `sym_valid` fall before the core

@@ -459,13 +459,14 @@ if {![llength $touched]} {
 }
 
 # Estimate the nets that the route above drew anew, and compute every
-# delay again, before threshold recovery judges the paths through them. In
-# two builds without this, threshold recovery swapped the inverter behind
-# a merged net's driver to LVT in each grade, and the extraction then read
-# that path as the worst setup at SS, 0.5 ps under release 1.2.2's at
-# 1.0 GHz. An extraction here instead reorders the routed wires, and the
-# GDS streamed from them missed 5 of the database's M2 shapes in a build
-# that tried it.
+# delay again, before threshold recovery judges the paths through them.
+# The estimates read some merged nets lighter than their routes: in each
+# grade threshold recovery still swaps the inverter behind one merged
+# net's driver to LVT (_92249_ at 1.0 GHz, _71521_ in the grade), and the
+# extraction then reads that path as the worst setup at SS, under release
+# 1.2.2's worst. An extraction here would judge them on their routes, but
+# it reorders the routed wires, and the GDS streamed from them missed 5 of
+# the database's M2 shapes in a build that tried it.
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {

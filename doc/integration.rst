@@ -31,9 +31,9 @@ every pin's name, direction, layer and shape, and the pin order equal to the
 1.0 GHz block's in release 1.1, and equal to the views rebuilt from release
 1.0.1's commit too. Both grades of release 1.2 have views equal to release
 1.1's in the same way, and their pins are placed from a table frozen from
-them. Releases 1.2.1 and 1.2.2 place them from the same table, and release
-1.2.2's views of each grade are equal to the other grade's and to release
-1.2.1's.
+them. Releases 1.2.1 to 1.2.3 place them from the same table, and release
+1.2.3's views of each grade are equal to the other grade's and to release
+1.2.2's.
 
 Views
 -----
@@ -122,8 +122,8 @@ those pins, so add the block's clock insertion (the models'
 
 ``make views-check`` read the views back under a one-instance
 top (``scripts/read_views.tcl``), one corner a session, both grades' of
-release 1.2.2, with the budgets moved by the models' insertion (at FF, 110.6
-to 144.3 ps for the 1.0 GHz block and 110.9 to 148.0 ps for the grade, from
+release 1.2.3, with the budgets moved by the models' insertion (at FF, 110.6
+to 144.3 ps for the 1.0 GHz block and 111.0 to 148.1 ps for the grade, from
 the earliest port register to the latest). It checks that the grade's
 integration SDC clocks ``core_clk`` at 909 ps.
 
@@ -131,16 +131,16 @@ integration SDC clocks ``core_clk`` at 909 ps.
 grade    corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup at top        worst hold
                   clock to out    setup              hold                                         at top
 =======  =======  ==============  =================  =================  ========================  ================
-1.0 GHz  SS       441.0 ps        -51.2 ps           82.4 ps            134.2 ps, ``sym_ready``   45.9 ps
-1.0 GHz  TT       328.7 ps        -52.5 ps           78.2 ps            229.3 ps, ``sym_ready``   34.2 ps
-1.0 GHz  FF       264.9 ps        -51.1 ps           74.1 ps            278.5 ps, ``sym_ready``   20.7 ps
-1.1 GHz  SS       371.9 ps        -43.8 ps           75.6 ps            38.9 ps, ``scan_out``     32.4 ps
-1.1 GHz  TT       278.0 ps        -47.8 ps           73.9 ps            131.9 ps, ``scan_out``    23.8 ps
-1.1 GHz  FF       224.4 ps        -48.3 ps           71.8 ps            182.8 ps, ``scan_out``    16.7 ps
+1.0 GHz  SS       442.7 ps        -51.5 ps           82.7 ps            134.9 ps, ``sym_ready``   44.7 ps
+1.0 GHz  TT       329.8 ps        -52.8 ps           78.5 ps            229.8 ps, ``sym_ready``   34.1 ps
+1.0 GHz  FF       265.8 ps        -51.3 ps           74.2 ps            279.0 ps, ``sym_ready``   20.7 ps
+1.1 GHz  SS       371.9 ps        -43.9 ps           75.7 ps            39.0 ps, ``scan_out``     32.4 ps
+1.1 GHz  TT       278.1 ps        -47.9 ps           74.0 ps            131.9 ps, ``scan_out``    23.8 ps
+1.1 GHz  FF       224.4 ps        -48.4 ps           71.8 ps            182.8 ps, ``scan_out``    16.7 ps
 =======  =======  ==============  =================  =================  ========================  ================
 
 The worst hold at the top ends at ``core_rst_n`` in the 1.0 GHz block
-(``scan_in[14]`` at SS) and at ``scan_in[0]`` in the grade. The
+(``scan_in[14]`` at SS and TT) and at ``scan_in[0]`` in the grade. The
 worst setup at the top ends at ``sym_ready`` in the 1.0 GHz block and at
 ``scan_out[11]`` in the grade.
 
@@ -158,17 +158,17 @@ enable and by ``scan_en``, so an idle SRAM sees no clock edge. In function
 the two context RAMs are clocked only when a context is read or written, and
 the FFT RAMs only during the tone search. Sign-off read these arrivals and
 skews, and the project's clock report the spread of the arrival at SS over
-every flop, clock gate and SRAM clock pin, on both grades of release 1.2.2:
+every flop, clock gate and SRAM clock pin, on both grades of release 1.2.3:
 
 =======================================  ===================  ===================
-figure                                   1.0 GHz, 1.2.2       1.1 GHz grade, 1.2.2
+figure                                   1.0 GHz, 1.2.3       1.1 GHz grade, 1.2.3
 =======================================  ===================  ===================
-mean arrival at port registers, SS       215.3 ps             215.2 ps
-mean arrival at port registers, TT       165.9 ps             165.7 ps
-mean arrival at port registers, FF       138.5 ps             138.1 ps
+mean arrival at port registers, SS       215.4 ps             215.3 ps
+mean arrival at port registers, TT       166.0 ps             165.8 ps
+mean arrival at port registers, FF       138.5 ps             138.2 ps
 register skew at SS                      33.4 ps              33.7 ps
-skew among the port registers            17.3 ps              15.5 ps
-arrival spread at SS                     194.2 to 247.9 ps    189.1 to 251.1 ps
+skew among the port registers            17.4 ps              15.5 ps
+arrival spread at SS                     194.1 to 248.0 ps    189.2 to 251.2 ps
 =======================================  ===================  ===================
 
 Balance the top's tree to the insertion of the grade that you place, and
@@ -225,22 +225,24 @@ M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
 counted in the block's power and drop. For the 1.0 GHz block of release
-1.2.2, sign-off read a static drop of 0.69% on ``VDD`` and 0.66% on ``VSS``,
-with the M7 straps fed at 80 points, and 32.4 mW at TT on the workload run,
+1.2.3, sign-off read a static drop of 0.69% on ``VDD`` and 0.66% on ``VSS``,
+with the M7 straps fed at 80 points, and 32.2 mW at TT on the workload run,
 14.3 mW of it in the SRAMs, of which 12 mW is the limits' fixed SRAM power
-(release 1.1: 41.6 mW). The grade draws 34.7 mW, 14.4 mW of it in the SRAMs
-(release 1.1: 45.1 mW), with a drop of 0.71% and 0.77%. The workload is
+(release 1.1: 41.6 mW). The grade draws 34.6 mW, 14.4 mW of it in the SRAMs
+(release 1.1: 45.1 mW), with a drop of 0.71% and 0.68%. The workload is
 mostly acquisition and training with short payloads. A window of payload
-alone draws 37.4 mW at 1.0 GHz and 40.4 mW in the grade, and no
+alone draws 37.2 mW at 1.0 GHz and 40.2 mW in the grade, and no
 SRAM is clocked in it. Leave the rest of the 3% drop budget to the levels
 above.
 
 Hold margin for flat timing
 ---------------------------
 
-Sign-off read the worst hold slack as +30.5 ps at SS, +19.8 ps at TT and
-+8.4 ps at FF for the 1.0 GHz block of release 1.2.2, and +26.6, +19.0 and
-+9.4 ps for the grade. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
+Sign-off read the worst hold slack as +30.7 ps at SS, +20.0 ps at TT and
++8.4 ps at FF for the 1.0 GHz block of release 1.2.3, and +27.4, +19.0 and
++9.3 ps for the grade. The ECO stage takes out a hold buffer only where
+every path through it keeps 15 ps of hold at SS and FF on the flow's
+extraction, to leave room for this. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
 because the SRAMs have a typical view only. Flat timing of a top with the block's netlist and SPEF has read hold
 inside a block a few picoseconds worse than the block timed alone, so keep
 the block's own hold margin in mind when you time the top flat.
@@ -261,8 +263,8 @@ DRC coverage
 ------------
 
 Sign-off's DRC judges a draw of 40 of the die's 198 windows of 10 um. On the
-release 1.2.2 layouts, sign-off's draw and 13 seeded draws judged 152 of the
-153 windows that sign-off draws on the 1.0 GHz block and 149 on the grade,
+release 1.2.3 layouts, sign-off's draws and 10 seeded draws judged 149 of the
+153 windows that sign-off draws on the 1.0 GHz block and 147 on the grade,
 with no judged marker. On the release 1.0.1
 layout, the release run's draw and 13 seeded draws judged every
 window that sign-off draws, 153 in all, with no judged marker. The 45

@@ -10,7 +10,7 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design of the 1.0 GHz block, release 1.2.2](runs/release_1_2_2.png)
+![Routed design of the 1.0 GHz block, release 1.2.3](runs/release_1_2_3.png)
 
 ## Release 1.2.3
 
@@ -20,8 +20,8 @@ outline, pins, limits, constraints and every stage before the ECO stage are
 release 1.2.2's. The clock tree and route stages repair hold to margins of
 10 and 20 ps on estimated parasitics, and how many buffers that leaves
 follows each layout's estimates and route rounds: on the extraction of
-release 1.2.1's and 1.2.2's layouts, about 1,450 of the 1.0 GHz block's hold
-buffers were spare either way. The ECO stage now takes out each hold buffer
+release 1.2.1's and 1.2.2's layouts, 1,449 and 1,433 of the 1.0 GHz
+block's hold buffers were spare. The ECO stage now takes out each hold buffer
 whose paths keep 15 ps of hold at SS and FF without it
 (`flow/hold_recovery.tcl`, plan section "Hold buffers at their cause").
 Buffers on a port's path stay, and so do those whose driver has less than
@@ -29,7 +29,19 @@ Buffers on a port's path stay, and so do those whose driver has less than
 out again from release 1.2.2's final-stage databases. The cause and the
 mend are in `runs/release_1_2_3.rst`.
 
-RELEASE_PARAGRAPH
+Release 1.2.3 is commit 688becd for both grades, signed off by the
+project's rule. A clone of e338b65 was given release 1.2.2's build folders
+up to the final stage, and `make -j2 signoff THREADS=4` ran the ECO stage
+and everything after it and recorded it with `--record`. The clone was
+moved to 688becd, which changes only a comment in `flow/eco.tcl`, so that
+no flow stage ran again. There `signoff run ... --release` ended in SIGNOFF
+PASS for each grade with the lock and the record compared, and every own
+check of `make backend-check` passed. The 1.0 GHz block has 57,614 cells,
+7,531.8 um2 of cell area and 3,868 hold buffers, against the plan's 58,700,
+7,620 um2 and 5,120; the grade has 59,080, 7,662.6 um2 and 3,846. At TT on
+the sign-off workload `brx` draws 32.24 mW and `brx_1100` 34.56 mW. Setup
+at SS fell by 0.5 and 1.0 ps (see Open). The record is
+`runs/release_1_2_3.rst`, and every figure below comes from it.
 
 Release 1.2.2 (commit d0d43f5, `runs/release_1_2_2.rst`) fixed one fault
 of release 1.2.1's RTL: a burst that entered the FFT while a late grant
@@ -69,34 +81,34 @@ pull-in, and is kept as a record in `doc/plan.rst` and `eco/warm_start`.
 
 Both grades are held to the same limits but the period (`signoff/brx.limits.toml`
 and `signoff/brx_1100.limits.toml`, both locked). Both columns are the
-release 1.2.2 layouts (run release-1.2.2). Figures in parentheses are release
-1.2.1's (`runs/release_1_2_1.rst`).
+release 1.2.3 layouts (run release-1.2.3). Figures in parentheses are release
+1.2.2's (`runs/release_1_2_2.rst`).
 
-| target | specification | `brx`, 1.0 GHz, release 1.2.2 | `brx_1100`, 1.1 GHz, release 1.2.2 | from |
+| target | specification | `brx`, 1.0 GHz, release 1.2.3 | `brx_1100`, 1.1 GHz, release 1.2.3 | from |
 |---|---|---|---|---|
-| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.40 mW (32.37; release 1.1: 41.62) | 34.71 mW (35.05; release 1.1: 45.15) | sign-off |
-| power, payload window | plan: 37.7 and 41.1 mW | 37.42 mW (37.37) | 40.38 mW (40.83) | own window run |
-| standard cells' power | plan: 18.40 and 20.82 mW | 18.15 mW (18.12) | 20.29 mW (20.63) | sign-off |
-| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.585, 0.554 mW (0.584, 0.553) | 0.604, 0.566 mW (0.610, 0.570) | sign-off, own leakage session |
-| setup, `func` | slack >= 0 at 1,000 or 909 ps | +16.2 ps SS, +211.0 TT, +266.4 FF (+12.5 SS) | +17.6 ps SS, +121.3 TT, +176.7 FF (+13.2 SS) | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +563.0 ps SS | +617.9 ps SS | sign-off |
-| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +30.5 ps SS, +19.8 TT, +8.4 FF (+1.1 FF) | +26.6 ps SS, +19.0 TT, +9.4 FF (+8.5 FF) | sign-off |
-| `sym_ready` | 0.50 ns budget | +115.2 ps (+119.3) | +19.6 ps (+48.4) | own path classes at SS |
-| SRAM paths | grade: 25 ps beyond the derate | +258.1 ps | +129.7 ps | own path classes at SS |
-| cells | about 50,000 placed | 59,047 at sign-off (58,637) | 60,438 at sign-off (60,994) | sign-off |
-| cell area | plan: 7,620 and 7,791 um2 | 7,636.2 um2 (7,612.0) | 7,761.6 um2 (7,825.3) | sign-off |
-| hold buffers | plan: 5,120 and 5,110 | 5,301 (5,022) | 5,204 (5,252) | sign-off's instances |
+| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.24 mW (32.40; release 1.1: 41.62) | 34.56 mW (34.71; release 1.1: 45.15) | sign-off |
+| power, payload window | plan: 37.7 and 41.1 mW | 37.21 mW (37.42) | 40.16 mW (40.38) | own window run |
+| standard cells' power | plan: 18.40 and 20.82 mW | 17.99 mW (18.15) | 20.13 mW (20.29) | sign-off |
+| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.584, 0.553 mW (0.585, 0.554) | 0.603, 0.565 mW (0.604, 0.566) | sign-off, own leakage session |
+| setup, `func` | slack >= 0 at 1,000 or 909 ps | +15.7 ps SS, +211.5 TT, +266.7 FF (+16.2 SS) | +16.6 ps SS, +121.2 TT, +176.8 FF (+17.6 SS) | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +563.1 ps SS | +618.0 ps SS | sign-off |
+| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +30.7 ps SS, +20.0 TT, +8.4 FF (+8.4 FF) | +27.4 ps SS, +19.0 TT, +9.3 FF (+9.4 FF) | sign-off |
+| `sym_ready` | 0.50 ns budget | +115.6 ps (+115.2) | +19.7 ps (+19.6) | own path classes at SS |
+| SRAM paths | grade: 25 ps beyond the derate | +257.7 ps | +130.2 ps | own path classes at SS |
+| cells | about 50,000 placed | 57,614 at sign-off (59,047) | 59,080 at sign-off (60,438) | sign-off |
+| cell area | plan: 7,620 and 7,791 um2 | 7,531.8 um2 (7,636.2) | 7,662.6 um2 (7,761.6) | sign-off |
+| hold buffers | plan: 5,120 and 5,110 | 3,868 (5,301) | 3,846 (5,204) | sign-off's netlist, own count |
 | utilization | 53% (grade: reported) | 52.84% of the outline at the floorplan | 52.86% of the outline at the floorplan | floorplan check |
-| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table, equal to release 1.2.1's views | the same outline; pins and pin order equal to the 1.0 GHz block's and to release 1.2.1's (`make views-compare`) | floorplan check, `make views-compare` |
-| SLVT share | at most 28% of cells | 0.6% (0.4%) | 3.6% (4.2%) | own target check |
+| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table, equal to release 1.2.2's views | the same outline; pins and pin order equal to the 1.0 GHz block's and to release 1.2.2's (`make views-compare`) | floorplan check, `make views-compare` |
+| SLVT share | at most 28% of cells | 0.6% (0.6%) | 3.6% (3.6%) | own target check |
 | gated flops | at least 85%, stall among the enables | 89.3% of 4,224 flops | 89.3% of 4,224 flops | own target check |
-| insertion delay | at most 350 ps at SS | 247.9 ps | 251.1 ps | own clock report |
-| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 53.7 ps (60.8); sign-off 33.4 ps, ports 17.3 ps | 62.1 ps (65.8); sign-off 33.7 ps, ports 15.5 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 43.4 ps core_clk, 33.3 ps ring_clk | 46.9 ps core_clk, 33.8 ps ring_clk | own clock report |
-| IR drop | 3% per rail | 0.69% | 0.77% | sign-off |
-| wire length | - | 257,374 um | 260,033 um | sign-off |
+| insertion delay | at most 350 ps at SS | 248.0 ps | 251.2 ps | own clock report |
+| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 53.9 ps (53.7); sign-off 33.4 ps, ports 17.4 ps | 62.0 ps (62.1); sign-off 33.7 ps, ports 15.5 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 43.6 ps core_clk, 33.3 ps ring_clk | 46.8 ps core_clk, 33.8 ps ring_clk | own clock report |
+| IR drop | 3% per rail | 0.69% | 0.71% | sign-off |
+| wire length | - | 256,411 um | 259,232 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in 152 of the 153 drawn windows (sign-off's draw and 13 seeded draws); LVS clean | 0 judged markers in 149 of the 153 drawn windows (the same draws); LVS clean | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in 149 of the 153 drawn windows (sign-off's draws and 10 seeded draws); LVS clean | 0 judged markers in 147 of the 153 drawn windows (the same draws); LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
@@ -111,32 +123,36 @@ that the release runs recorded.
 
 ## Open
 
-- The 1.0 GHz block is over the plan in cells (59,047 against 58,700), cell
-  area (7,636.2 against 7,620 um2) and hold buffers (5,301 against 5,120),
-  and the grade in hold buffers (5,204 against 5,110) and leakage at TT
-  (0.604 against 0.600 mW). Each layout of the same flow lands on either
-  side of these figures (release 1.2.1 met the 1.0 GHz block's three). No
-  attempt was made at them in release 1.2.2.
-- Setup at SS is +16.2 ps at 1.0 GHz and +17.6 ps in the grade, below the
-  route stage's 20 ps margin, and the grade's `sym_ready` path keeps
-  +19.6 ps of its 0.50 ns budget. Both are met.
+- Setup at SS fell from +16.2 to +15.7 ps at 1.0 GHz and from +17.6 to
+  +16.6 ps in the grade. In each grade the worst path starts at a flop
+  whose output took a removed hold buffer's load, and behind which the
+  ECO stage's threshold recovery swapped the inverter to LVT, judging the
+  merged net on its placement estimate. Both are met, below the route
+  stage's 20 ps margin as in release 1.2.2, and the grade's `sym_ready`
+  path keeps +19.7 ps of its 0.50 ns budget.
+- The grade's leakage at TT is 0.603 mW, over the plan's 0.600 mW.
 - Every power figure rests on the kit's abstract SRAM view, whose clock
   energy does not depend on the enable. With a macro whose clock energy
   followed its enable, the SRAM clock gates would save nothing, and the
   block would stay near release 1.1's power.
-- Hold buffers are fixed at their cause only where the plan found one to
-  fix. Of release 1.1's 4,589, only 1,171 sat in chains that sign-off would
-  fail without them; the rest answer the clock tree and route stages' hold
-  margins on estimated parasitics (`runs/power_baseline.rst`).
+- The ECO stage takes out the hold buffers that the extraction shows to be
+  spare. The rest answer the SRAM inputs' 50 ps hold, the scan inputs' hop
+  and skew, and the port registers' budget (plan, "Hold buffers at their
+  cause"), which are not mended at the tree. Release 1.2.2's tree clocks
+  the context RAM1 and FFT RAM1 later against their launching flops than
+  release 1.2.1's did: with the same step, release 1.2.1's 1.0 GHz layout
+  would keep 3,573 hold buffers, against 3,868 here.
 - The detailed router does not repeat exactly between builds on 8 threads
   (`runs/repeat_1000.rst`), so a rebuild can differ from the release by a few
   nets and a few tenths of a picosecond. Two builds of the 1.0 GHz block in
-  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.2 was built
-  once.
-- DRC judges windows of 10 um. On the release layouts, sign-off's draw and
-  13 seeded draws judged 152 of the 153 drawable windows of the 1.0 GHz
-  block and 149 of the grade's, each with no judged marker. The 45 windows
-  over the four SRAMs are never drawn, since the SRAMs have no layout.
+  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.3 ran the
+  ECO stage on release 1.2.2's final-stage databases; its commit was not
+  built from synthesis.
+- DRC judges windows of 10 um. On the release layouts, sign-off's draws and
+  10 seeded draws judged 149 of the 153 drawable windows of the 1.0 GHz
+  block and 147 of the grade's, each with no judged marker; release
+  1.2.2's other three seeds were not run. The 45 windows over the four
+  SRAMs are never drawn, since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are
   estimates. The grade holds 25 ps of setup beyond the 10% derate on them,

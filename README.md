@@ -217,9 +217,8 @@ database (`make early`). The grade's placement, floorplan check and early
 sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
 CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
 threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
-Clean-clone trials of `.ci/run` with release 1.2.2's bench and cases passed
-in 14.4 minutes at 2 threads (4363db5, beside the layout build) and in
-11.3 minutes at 4 threads (c77dcba, beside DRC draws).
+A clean-clone trial of `.ci/run` at release 1.2.3's commit (688becd)
+passed in 14.2 minutes at 4 threads, beside the release's sign-off runs.
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as

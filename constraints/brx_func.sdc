@@ -32,9 +32,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 # The derate does not scale an SRAM's own 50 ps hold, so its inputs keep
-# 10 ps more hold, a fifth of it
+# 10 ps more hold, a fifth of it. An uncertainty set on a pin takes the
+# place of the clock's for both checks, so the pins keep the clock's 30 ps
+# of setup as well.
 set sram_clock_pins [get_pins {u_tone_fft.u_fft_ram0.u_ram/clk u_tone_fft.u_fft_ram1.u_ram/clk
   u_context_store.u_context_ram0.u_ram/clk u_context_store.u_context_ram1.u_ram/clk}]
+set_clock_uncertainty -setup 30 $sram_clock_pins
 set_clock_uncertainty -hold 18 $sram_clock_pins
 
 # Port budgets count from the mean clock arrival at the registers

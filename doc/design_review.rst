@@ -601,7 +601,8 @@ of G1 had been changed just before the second review, which read it too.
        ``u_context_ram0``, under a fifth of the hold.
      - medium
      - The SDC gives the four SRAM clock pins 18 ps of hold uncertainty, 10
-       ps more than the rest, in both grades, and the flow repairs to it.
+       ps more than the rest, in both grades, and the flow repairs to it. The
+       pins keep the clock's 30 ps of setup uncertainty beside it.
      - Sign-off hold at FF on both grades (run release-1.1).
    * - S3
      - Taking the grade's RTL into the 1.0 GHz block changes a signed-off

@@ -889,7 +889,9 @@ The SRAMs have only a typical view. The SDC derates its delays by 10%, but
 the real slow access can be about 20% longer, so the grade keeps 25 ps more
 setup on every path through an SRAM at SS. The derate does not scale the
 SRAM's own 50 ps hold either, so the SDC gives the SRAM clock pins 18 ps of
-hold uncertainty, 10 ps more than the rest, in both grades. The crossings are
+hold uncertainty, 10 ps more than the rest, in both grades. An uncertainty
+set on a pin takes the place of the clock's for setup as well, so the same
+pins are given the clock's 30 ps of setup uncertainty too. The crossings are
 bounded to one core cycle, so that the handshake takes the cycles it was
 designed for at either period.
 
@@ -1017,9 +1019,9 @@ function, the outline, the pins or any limit. It stays cycle exact to release
 1.1 under the locked testbench, with the PLL loop at 9 cycles and the LMS loop
 at 7, and keeps each grade's die, pin positions, layers, pin order and macro
 placement, so that it drops in where release 1.1 stood. No period, margin or
-uncertainty is given away: the SRAM clock pins keep 18 ps of hold uncertainty,
-the route stage repairs to its 20 ps setup margin, and the flow's hold margins
-stay as they are. Every figure below is at TT on the sign-off workload, whose
+uncertainty is given away: the SRAM clock pins keep 18 ps of hold uncertainty
+and 30 ps of setup uncertainty, the route stage repairs to its 20 ps setup
+margin, and the flow's hold margins stay as they are. Every figure below is at TT on the sign-off workload, whose
 mix and power are measured in run power-baseline, and every SRAM figure is an
 estimate from the kit's abstract SRAM view. That view charges the clock edge
 whatever ``ce_in`` is, and the SRAM clock gates' whole saving rests on it: a

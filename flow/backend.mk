@@ -47,8 +47,8 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/layout_ima
 	$(call backend_stage,6_image,$(FLOW_PYTHON) flow/layout_image.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/reports/6_final.png)
 
 # Last repairs on the routed database, as a script of its own
-$(SIGNED).odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/vt_recovery.tcl flow/hold_recovery.tcl $(BACKEND_COMMON)
-	$(call backend_stage,7_eco,$(BACKEND_ENV) openroad -no_init -exit flow/eco.tcl,$@ $(SIGNED).def $(SIGNED).v)
+$(SIGNED).odb: $(FLOW_DIR)/6_final.odb flow/eco.sh flow/eco.tcl flow/vt_recovery.tcl flow/hold_recovery.tcl $(BACKEND_COMMON)
+	$(call backend_stage,7_eco,$(BACKEND_ENV) flow/eco.sh,$@ $(SIGNED).def $(SIGNED).v)
 	$(call backend_stage,7_image,$(FLOW_PYTHON) flow/layout_image.py $(SIGNED).def $(FLOW_DIR)/reports/7_eco.png)
 
 $(SIGNED).gds: $(SIGNED).odb flow/stream_gds.py

@@ -33,6 +33,10 @@ set most_loads 16
 set most_span 30.0
 set buffer_cell BUFx8_ASAP7_75t_L
 
+# Pins without an access point, from earlier sessions of this stage
+# (flow/eco.sh)
+set access_file $flow_dir/7_eco_access.txt
+
 # Timing repair margins on the extracted parasitics, in ps
 set setup_margin_ps 5
 set hold_margin_ps 5
@@ -308,6 +312,26 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
+# A pin that an earlier session of this stage found without an access
+# point (below): every net of its cell is drawn anew with the changed nets
+set access_pins {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_pins [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+}
+foreach pin_name $access_pins {
+  set term [$block findITerm $pin_name]
+  if {$term eq "NULL"} {
+    error "eco: no pin $pin_name, named in $access_file"
+  }
+  foreach cell_term [[$term getInst] getITerms] {
+    set net [$cell_term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend touched [$net getName]
+    puts "eco: [$net getName] drawn anew for $pin_name"
+  }
+}
 set touched [lsort -unique $touched]
 puts "eco: timing repair added, resized or removed $changed cells; [llength $touched] nets to route again"
 
@@ -362,24 +386,12 @@ if {![llength $touched]} {
 
   # Detailed route of the change. Where the router rips up a net that the
   # ECO did not touch, it can find a pin with no access point among the kept
-  # wires (DRT-1231, seen on a trial at a scan input on an untouched net).
-  # The wires of that pin's cell are then dropped too, and the route runs
-  # again, at most four times.
-  proc drop_cell_wires {block pin_name} {
-    set term [$block findITerm $pin_name]
-    if {$term eq "NULL"} {
-      error "eco: no pin $pin_name"
-    }
-    foreach cell_term [[$term getInst] getITerms] {
-      set net [$cell_term getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: wires of [$net getName] dropped for $pin_name"
-    }
-  }
+  # wires (DRT-1231). A second detailed route in the same session, with
+  # that cell's wires dropped, kept 365 violations through 64 iterations
+  # on a build of the 1.0 GHz block, where the first had found 365 before
+  # it stopped. So the session adds the pin to the access file and stops
+  # with exit code 3, and flow/eco.sh runs the stage again in a new
+  # session, which draws every net of that pin's cell anew (above).
   # The router routes again every net that carries a non-default rule,
   # whether the ECO touched it or not. On release 1.2's grade build it so
   # redrew the clock tree's twelve double-spaced root nets, set their new
@@ -423,20 +435,22 @@ if {![llength $touched]} {
     $net setNonDefaultRule NULL
   }
   puts "eco: [expr {[llength $rule_nets] / 3}] nets keep their wires with their non-default rule lifted for the route"
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -variable route_log [list detailed_route -output_drc $report_dir/7_eco_drc.rpt \
-        -drc_report_iter_step 10 -verbose 1]
-    } message]
-    if {!$failed} break
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $report_dir/7_eco_drc.rpt \
+      -drc_report_iter_step 10 -verbose 1]
+  } message]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
-      error "eco: detailed route failed on attempt $attempt: $message"
+    if {![string match *DRT-1231* $message] || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
     }
+    set handle [open $access_file a]
     foreach {- pin} $pins {
-      drop_cell_wires $block $pin
+      puts $handle $pin
+      puts "eco: $pin has no access point, added to $access_file"
     }
-    puts "eco: detailed route attempt $attempt stopped at a pin without access, routing again"
+    close $handle
+    exit 3
   }
   set redrawn 0
   foreach {net rule path} $rule_nets {

@@ -14,7 +14,9 @@ nothing, and grade-1100-0 stopped at global route, where its figures are the
 route stage's after the second round of repair. Release 1.2.3-3 and -4 give
 the 1.0 GHz block's figures on the ECO stage's own extraction, and
 hold-trials timed release 1.2.2's final-stage database of the 1.0 GHz block
-with the hold buffer recovery and no route.
+with the hold buffer recovery and no route. Release 1.2.4-1 brx stopped in
+its ECO stage, whose incremental route left 365 violations, and release
+1.2.4 grade is that build's grade.
 
 =====================  ==============  ======  =======  =======  ========  ===  ========  ====================================
 run                    stage reached   WNS ps  TNS ps   hold ps  overflow  DRC  area um2  record
@@ -58,4 +60,7 @@ release 1.2.3-3        ECO stage       +15.7   0        +7.2     0         0    
 release 1.2.3-4        ECO stage       +16.6   0        +7.2     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
 release 1.2.3 brx      sign-off        +15.7   0        +8.4     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
 release 1.2.3 grade    sign-off        +16.6   0        +9.3     0         0    -         `Release 1.2.3 <release_1_2_3.rst>`_
+release 1.2.4-1 brx    ECO stage       -       -        -        0         365  -         `Release 1.2.4 <release_1_2_4.rst>`_
+release 1.2.4 brx      sign-off        +15.1   0        +8.0     0         0    -         `Release 1.2.4 <release_1_2_4.rst>`_
+release 1.2.4 grade    sign-off        +13.0   0        +6.8     0         0    -         `Release 1.2.4 <release_1_2_4.rst>`_
 =====================  ==============  ======  =======  =======  ========  ===  ========  ====================================

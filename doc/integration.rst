@@ -31,9 +31,8 @@ every pin's name, direction, layer and shape, and the pin order equal to the
 1.0 GHz block's in release 1.1, and equal to the views rebuilt from release
 1.0.1's commit too. Both grades of release 1.2 have views equal to release
 1.1's in the same way, and their pins are placed from a table frozen from
-them. Releases 1.2.1 to 1.2.3 place them from the same table, and release
-1.2.3's views of each grade are equal to the other grade's and to release
-1.2.2's.
+them. Releases 1.2.1 to 1.2.4 place them from the same table, and release
+1.2.4's views of each grade are equal to the other grade's.
 
 Views
 -----
@@ -122,8 +121,8 @@ those pins, so add the block's clock insertion (the models'
 
 ``make views-check`` read the views back under a one-instance
 top (``scripts/read_views.tcl``), one corner a session, both grades' of
-release 1.2.3, with the budgets moved by the models' insertion (at FF, 110.6
-to 144.3 ps for the 1.0 GHz block and 111.0 to 148.1 ps for the grade, from
+release 1.2.4, with the budgets moved by the models' insertion (at FF, 110.8
+to 155.7 ps for the 1.0 GHz block and 110.5 to 149.2 ps for the grade, from
 the earliest port register to the latest). It checks that the grade's
 integration SDC clocks ``core_clk`` at 909 ps.
 
@@ -131,18 +130,20 @@ integration SDC clocks ``core_clk`` at 909 ps.
 grade    corner   ``sym_valid``   ``burst_valid``    ``burst_valid``    worst setup at top        worst hold
                   clock to out    setup              hold                                         at top
 =======  =======  ==============  =================  =================  ========================  ================
-1.0 GHz  SS       442.7 ps        -51.5 ps           82.7 ps            134.9 ps, ``sym_ready``   44.7 ps
-1.0 GHz  TT       329.8 ps        -52.8 ps           78.5 ps            229.8 ps, ``sym_ready``   34.1 ps
-1.0 GHz  FF       265.8 ps        -51.3 ps           74.2 ps            279.0 ps, ``sym_ready``   20.7 ps
-1.1 GHz  SS       371.9 ps        -43.9 ps           75.7 ps            39.0 ps, ``scan_out``     32.4 ps
-1.1 GHz  TT       278.1 ps        -47.9 ps           74.0 ps            131.9 ps, ``scan_out``    23.8 ps
-1.1 GHz  FF       224.4 ps        -48.4 ps           71.8 ps            182.8 ps, ``scan_out``    16.7 ps
+1.0 GHz  SS       428.4 ps        -90.3 ps           122.4 ps           131.4 ps, ``scan_out``    12.2 ps
+1.0 GHz  TT       312.5 ps        -79.2 ps           106.0 ps           220.1 ps, ``scan_out``    8.3 ps
+1.0 GHz  FF       245.5 ps        -71.7 ps           94.9 ps            269.0 ps, ``scan_out``    3.6 ps
+1.1 GHz  SS       381.5 ps        -64.9 ps           97.2 ps            53.8 ps, ``scan_out``     23.8 ps
+1.1 GHz  TT       284.4 ps        -62.1 ps           88.6 ps            146.8 ps, ``scan_out``    22.7 ps
+1.1 GHz  FF       228.9 ps        -58.8 ps           82.2 ps            197.4 ps, ``scan_out``    16.7 ps
 =======  =======  ==============  =================  =================  ========================  ================
 
-The worst hold at the top ends at ``core_rst_n`` in the 1.0 GHz block
-(``scan_in[14]`` at SS and TT) and at ``scan_in[0]`` in the grade. The
-worst setup at the top ends at ``sym_ready`` in the 1.0 GHz block and at
-``scan_out[11]`` in the grade.
+The worst hold at the top ends at ``scan_in[14]`` at SS and TT and at
+``scan_in[0]`` at FF in the 1.0 GHz block, and at ``scan_in[6]`` and
+``scan_in[0]`` in the grade. The worst setup at the top ends at
+``scan_out[11]`` in both grades. The 1.0 GHz block's scan inputs keep
+3.6 ps of hold at FF at the top, with the integration SDC's minimum input
+delay of 0.
 
 A negative setup means that the data may arrive after the clock edge at the
 block's pin. The figures at SS and FF for paths through an SRAM are
@@ -158,17 +159,17 @@ enable and by ``scan_en``, so an idle SRAM sees no clock edge. In function
 the two context RAMs are clocked only when a context is read or written, and
 the FFT RAMs only during the tone search. Sign-off read these arrivals and
 skews, and the project's clock report the spread of the arrival at SS over
-every flop, clock gate and SRAM clock pin, on both grades of release 1.2.3:
+every flop, clock gate and SRAM clock pin, on both grades of release 1.2.4:
 
 =======================================  ===================  ===================
-figure                                   1.0 GHz, 1.2.3       1.1 GHz grade, 1.2.3
+figure                                   1.0 GHz, 1.2.4       1.1 GHz grade, 1.2.4
 =======================================  ===================  ===================
-mean arrival at port registers, SS       215.4 ps             215.3 ps
-mean arrival at port registers, TT       166.0 ps             165.8 ps
-mean arrival at port registers, FF       138.5 ps             138.2 ps
-register skew at SS                      33.4 ps              33.7 ps
-skew among the port registers            17.4 ps              15.5 ps
-arrival spread at SS                     194.1 to 248.0 ps    189.2 to 251.2 ps
+mean arrival at port registers, SS       224.9 ps             213.5 ps
+mean arrival at port registers, TT       173.2 ps             164.9 ps
+mean arrival at port registers, FF       144.7 ps             137.9 ps
+register skew at SS                      42.5 ps              41.1 ps
+skew among the port registers            22.0 ps              16.4 ps
+arrival spread at SS                     199.3 to 262.7 ps    190.2 to 250.6 ps
 =======================================  ===================  ===================
 
 Balance the top's tree to the insertion of the grade that you place, and
@@ -225,22 +226,22 @@ M7 pins over the whole block. The grid has M1 and M2 rails on every row and
 M5 and M6 straps, and every SRAM's supply pins are joined by M5 straps over
 the macro. The four SRAMs draw from the same ``VDD`` and ``VSS`` and are
 counted in the block's power and drop. For the 1.0 GHz block of release
-1.2.3, sign-off read a static drop of 0.69% on ``VDD`` and 0.66% on ``VSS``,
+1.2.4, sign-off read a static drop of 0.69% on ``VDD`` and 0.66% on ``VSS``,
 with the M7 straps fed at 80 points, and 32.2 mW at TT on the workload run,
 14.3 mW of it in the SRAMs, of which 12 mW is the limits' fixed SRAM power
-(release 1.1: 41.6 mW). The grade draws 34.6 mW, 14.4 mW of it in the SRAMs
+(release 1.1: 41.6 mW). The grade draws 34.8 mW, 14.4 mW of it in the SRAMs
 (release 1.1: 45.1 mW), with a drop of 0.71% and 0.68%. The workload is
 mostly acquisition and training with short payloads. A window of payload
-alone draws 37.2 mW at 1.0 GHz and 40.2 mW in the grade, and no
+alone draws 37.2 mW at 1.0 GHz and 40.4 mW in the grade, and no
 SRAM is clocked in it. Leave the rest of the 3% drop budget to the levels
 above.
 
 Hold margin for flat timing
 ---------------------------
 
-Sign-off read the worst hold slack as +30.7 ps at SS, +20.0 ps at TT and
-+8.4 ps at FF for the 1.0 GHz block of release 1.2.3, and +27.4, +19.0 and
-+9.3 ps for the grade. The ECO stage takes out a hold buffer only where
+Sign-off read the worst hold slack as +10.6 ps at SS, +9.7 ps at TT and
++8.0 ps at FF for the 1.0 GHz block of release 1.2.4, on a scan input's
+path, and +19.2, +17.0 and +6.8 ps for the grade. The ECO stage takes out a hold buffer only where
 every path through it keeps 15 ps of hold at SS and FF on the flow's
 extraction, to leave room for this. Both hold the SRAM inputs 10 ps beyond the SRAM's own hold,
 because the SRAMs have a typical view only. Flat timing of a top with the block's netlist and SPEF has read hold
@@ -263,9 +264,8 @@ DRC coverage
 ------------
 
 Sign-off's DRC judges a draw of 40 of the die's 198 windows of 10 um. On the
-release 1.2.3 layouts, sign-off's draws and 10 seeded draws judged 149 of the
-153 windows that sign-off draws on the 1.0 GHz block and 147 on the grade,
-with no judged marker. On the release 1.0.1
+release 1.2.4 layouts, sign-off's draw judged its 40 windows with no judged
+marker. On the release 1.0.1
 layout, the release run's draw and 13 seeded draws judged every
 window that sign-off draws, 153 in all, with no judged marker. The 45
 windows over the four SRAMs are never drawn, since the SRAMs have no layout.

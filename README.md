@@ -10,38 +10,38 @@ the loop gains, step sizes, search window and initial taps, and a context
 store keeps each ONU's taps and PLL state between bursts. The top module is
 `brx_engine`, with N = 2 taps per FIR.
 
-![Routed design of the 1.0 GHz block, release 1.2.3](runs/release_1_2_3.png)
+![Routed design of the 1.0 GHz block, release 1.2.4](runs/release_1_2_4.png)
 
-## Release 1.2.3
+## Release 1.2.4
 
-Release 1.2.3 brings the 1.0 GHz block back under the plan's cells, cell
-area and hold buffers, which release 1.2.2's layout had passed. The RTL,
-outline, pins, limits, constraints and every stage before the ECO stage are
-release 1.2.2's. The clock tree and route stages repair hold to margins of
-10 and 20 ps on estimated parasitics, and how many buffers that leaves
-follows each layout's estimates and route rounds: on the extraction of
-release 1.2.1's and 1.2.2's layouts, 1,449 and 1,433 of the 1.0 GHz
-block's hold buffers were spare. The ECO stage now takes out each hold buffer
-whose paths keep 15 ps of hold at SS and FF without it
-(`flow/hold_recovery.tcl`, plan section "Hold buffers at their cause").
-Buffers on a port's path stay, and so do those whose driver has less than
-30 ps of setup at SS. The ECO stage serves both grades, so both were laid
-out again from release 1.2.2's final-stage databases. The cause and the
-mend are in `runs/release_1_2_3.rst`.
+Release 1.2.4 gives the four SRAM clock pins the clock's 30 ps of setup
+uncertainty beside their 18 ps of hold uncertainty (`constraints/brx_func.sdc`).
+An uncertainty set on a pin takes the place of the clock's for both checks,
+so the SRAM clock pins carry both values. The RTL, outline, pins, limits and
+every other constraint are release 1.2.3's. Both grades were laid out again
+from synthesis. The ECO stage runs again in a new session when its
+incremental route finds a pin without an access point (`flow/eco.sh`). The
+builds are in `runs/release_1_2_4.rst`.
 
-Release 1.2.3 is commit 688becd for both grades, signed off by the
-project's rule. A clone of e338b65 was given release 1.2.2's build folders
-up to the final stage, and `make -j2 signoff THREADS=4` ran the ECO stage
-and everything after it and recorded it with `--record`. The clone was
-moved to 688becd, which changes only a comment in `flow/eco.tcl`, so that
-no flow stage ran again. There `signoff run ... --release` ended in SIGNOFF
-PASS for each grade with the lock and the record compared, and every own
-check of `make backend-check` passed. The 1.0 GHz block has 57,614 cells,
-7,531.8 um2 of cell area and 3,868 hold buffers, against the plan's 58,700,
-7,620 um2 and 5,120; the grade has 59,080, 7,662.6 um2 and 3,846. At TT on
-the sign-off workload `brx` draws 32.24 mW and `brx_1100` 34.56 mW. Setup
-at SS fell by 0.5 and 1.0 ps (see Open). The record is
-`runs/release_1_2_3.rst`, and every figure below comes from it.
+Release 1.2.4 is commit 336e530 for both grades, signed off by the
+project's rule. Each grade was built from synthesis with `make signoff`, on
+8 and 7 threads, and recorded with `--record`. The 1.0 GHz block's ECO stage
+ran again, with the new session, in a second clone given the first's folder
+up to the final stage (run release-1.2.4). At 336e530, which adds only the
+record to the flow's commit, `signoff run ... --release` ended in SIGNOFF
+PASS for each grade, with the lock and the record compared, and every own
+check of `make backend-check` passed. The 1.0 GHz block has 57,708 cells,
+7,534.6 um2 of cell area and 3,904 hold buffers, against the plan's 58,700,
+7,620 um2 and 5,120; the grade has 59,448, 7,704.1 um2 and 4,100, against
+60,650, 7,791 um2 and 5,110. At TT on the sign-off workload `brx` draws
+32.18 mW and `brx_1100` 34.76 mW. Setup at SS is +15.1 and +13.0 ps. Every
+figure below comes from the record.
+
+Release 1.2.3 (commit 688becd, `runs/release_1_2_3.rst`) took out, at the
+ECO stage, each hold buffer whose paths keep 15 ps of hold at SS and FF
+without it (`flow/hold_recovery.tcl`, plan section "Hold buffers at their
+cause"), which brought the 1.0 GHz block back under the plan's cells, cell
+area and hold buffers.
 
 Release 1.2.2 (commit d0d43f5, `runs/release_1_2_2.rst`) fixed one fault
 of release 1.2.1's RTL: a burst that entered the FFT while a late grant
@@ -81,34 +81,34 @@ pull-in, and is kept as a record in `doc/plan.rst` and `eco/warm_start`.
 
 Both grades are held to the same limits but the period (`signoff/brx.limits.toml`
 and `signoff/brx_1100.limits.toml`, both locked). Both columns are the
-release 1.2.3 layouts (run release-1.2.3). Figures in parentheses are release
-1.2.2's (`runs/release_1_2_2.rst`).
+release 1.2.4 layouts (run release-1.2.4). Figures in parentheses are release
+1.2.3's (`runs/release_1_2_3.rst`).
 
-| target | specification | `brx`, 1.0 GHz, release 1.2.3 | `brx_1100`, 1.1 GHz, release 1.2.3 | from |
+| target | specification | `brx`, 1.0 GHz, release 1.2.4 | `brx_1100`, 1.1 GHz, release 1.2.4 | from |
 |---|---|---|---|---|
-| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.24 mW (32.40; release 1.1: 41.62) | 34.56 mW (34.71; release 1.1: 45.15) | sign-off |
-| power, payload window | plan: 37.7 and 41.1 mW | 37.21 mW (37.42) | 40.16 mW (40.38) | own window run |
-| standard cells' power | plan: 18.40 and 20.82 mW | 17.99 mW (18.15) | 20.13 mW (20.29) | sign-off |
-| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.584, 0.553 mW (0.585, 0.554) | 0.603, 0.565 mW (0.604, 0.566) | sign-off, own leakage session |
-| setup, `func` | slack >= 0 at 1,000 or 909 ps | +15.7 ps SS, +211.5 TT, +266.7 FF (+16.2 SS) | +16.6 ps SS, +121.2 TT, +176.8 FF (+17.6 SS) | sign-off |
-| setup, `shift` | slack >= 0 at 100 MHz | +563.1 ps SS | +618.0 ps SS | sign-off |
-| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +30.7 ps SS, +20.0 TT, +8.4 FF (+8.4 FF) | +27.4 ps SS, +19.0 TT, +9.3 FF (+9.4 FF) | sign-off |
-| `sym_ready` | 0.50 ns budget | +115.6 ps (+115.2) | +19.7 ps (+19.6) | own path classes at SS |
-| SRAM paths | grade: 25 ps beyond the derate | +257.7 ps | +130.2 ps | own path classes at SS |
-| cells | about 50,000 placed | 57,614 at sign-off (59,047) | 59,080 at sign-off (60,438) | sign-off |
-| cell area | plan: 7,620 and 7,791 um2 | 7,531.8 um2 (7,636.2) | 7,662.6 um2 (7,761.6) | sign-off |
-| hold buffers | plan: 5,120 and 5,110 | 3,868 (5,301) | 3,846 (5,204) | sign-off's netlist, own count |
+| power at TT, workload | plan: 20% under release 1.1 (33.30 and 36.12 mW), estimate | 32.18 mW (32.24; release 1.1: 41.62) | 34.76 mW (34.56; release 1.1: 45.15) | sign-off |
+| power, payload window | plan: 37.7 and 41.1 mW | 37.16 mW (37.21) | 40.40 mW (40.16) | own window run |
+| standard cells' power | plan: 18.40 and 20.82 mW | 17.93 mW (17.99) | 20.34 mW (20.13) | sign-off |
+| leakage at TT, FF | plan: 0.585 and 0.554 mW; grade 0.600 and 0.570 mW | 0.584, 0.553 mW (0.584, 0.553) | 0.605, 0.566 mW (0.603, 0.565) | sign-off, own leakage session |
+| setup, `func` | slack >= 0 at 1,000 or 909 ps, 30 ps uncertainty at every capture, SRAM clock pins included | +15.1 ps SS, +232.0 TT, +281.4 FF (+15.7 SS) | +13.0 ps SS, +149.2 TT, +197.5 FF (+16.6 SS) | sign-off |
+| setup, `shift` | slack >= 0 at 100 MHz | +565.2 ps SS | +635.3 ps SS | sign-off |
+| hold, both modes | slack >= 0, SRAM inputs 10 ps more | +10.6 ps SS, +9.7 TT, +8.0 FF (+8.4 FF) | +19.2 ps SS, +17.0 TT, +6.8 FF (+9.3 FF) | sign-off |
+| `sym_ready` | 0.50 ns budget | +137.9 ps (+115.6) | +57.7 ps (+19.7) | own path classes at SS |
+| SRAM paths | grade: 25 ps beyond the derate | +261.5 ps (+257.7), an SRAM input | +162.7 ps (+130.2), an SRAM input | own path classes at SS |
+| cells | about 50,000 placed | 57,708 at sign-off (57,614) | 59,448 at sign-off (59,080) | sign-off |
+| cell area | plan: 7,620 and 7,791 um2 | 7,534.6 um2 (7,531.8) | 7,704.1 um2 (7,662.6) | sign-off |
+| hold buffers | plan: 5,120 and 5,110 | 3,904 (3,868) | 4,100 (3,846) | sign-off's netlist, own count |
 | utilization | 53% (grade: reported) | 52.84% of the outline at the floorplan | 52.86% of the outline at the floorplan | floorplan check |
-| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table, equal to release 1.2.2's views | the same outline; pins and pin order equal to the 1.0 GHz block's and to release 1.2.2's (`make views-compare`) | floorplan check, `make views-compare` |
-| SLVT share | at most 28% of cells | 0.6% (0.6%) | 3.6% (3.6%) | own target check |
+| outline and pins | fixed at freeze, the same for both | core 170.208 x 106.380 um, die 172.368 x 108.540 um (18,708.8 um2); pins from the frozen table | the same outline; pins and pin order equal to the 1.0 GHz block's (`make views-compare`) | floorplan check, `make views-compare` |
+| SLVT share | at most 28% of cells | 0.6% (0.6%) | 3.8% (3.6%) | own target check |
 | gated flops | at least 85%, stall among the enables | 89.3% of 4,224 flops | 89.3% of 4,224 flops | own target check |
-| insertion delay | at most 350 ps at SS | 248.0 ps | 251.2 ps | own clock report |
-| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 53.9 ps (53.7); sign-off 33.4 ps, ports 17.4 ps | 62.0 ps (62.1); sign-off 33.7 ps, ports 15.5 ps | own clock report, sign-off |
-| clock pin slew | at most 60 ps at TT | 43.6 ps core_clk, 33.3 ps ring_clk | 46.8 ps core_clk, 33.8 ps ring_clk | own clock report |
+| insertion delay | at most 350 ps at SS | 262.7 ps (248.0) | 250.6 ps (251.2) | own clock report |
+| skew | within 80 ps over flops, gates and SRAM pins; grade aimed at 75 ps | 63.4 ps (53.9); sign-off 42.5 ps, ports 22.0 ps | 60.4 ps (62.0); sign-off 41.1 ps, ports 16.4 ps | own clock report, sign-off |
+| clock pin slew | at most 60 ps at TT | 45.9 ps core_clk, 30.8 ps ring_clk | 48.9 ps core_clk, 38.2 ps ring_clk | own clock report |
 | IR drop | 3% per rail | 0.69% | 0.71% | sign-off |
-| wire length | - | 256,411 um | 259,232 um | sign-off |
+| wire length | - | 257,451 um | 260,216 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in 149 of the 153 drawn windows (sign-off's draws and 10 seeded draws); LVS clean | 0 judged markers in 147 of the 153 drawn windows (the same draws); LVS clean | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in sign-off's draw of 40 windows; LVS clean | 0 judged markers in sign-off's draw of 40 windows; LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
@@ -123,14 +123,14 @@ that the release runs recorded.
 
 ## Open
 
-- Setup at SS fell from +16.2 to +15.7 ps at 1.0 GHz and from +17.6 to
-  +16.6 ps in the grade. In each grade the worst path starts at a flop
-  whose output took a removed hold buffer's load, and behind which the
-  ECO stage's threshold recovery swapped the inverter to LVT, judging the
-  merged net on its placement estimate. Both are met, below the route
-  stage's 20 ps margin as in release 1.2.2, and the grade's `sym_ready`
-  path keeps +19.7 ps of its 0.50 ns budget.
-- The grade's leakage at TT is 0.603 mW, over the plan's 0.600 mW.
+- Setup at SS is +15.1 ps at 1.0 GHz and +13.0 ps in the grade, on LMS
+  update products, below the route stage's 20 ps margin as in releases
+  1.2.2 and 1.2.3. Both are met.
+- The 1.0 GHz block's worst hold is the scan input path from `scan_in[14]`
+  to its chain's first flop: +10.6 ps at SS, +9.7 ps at TT and +8.0 ps at
+  FF. Read back from the views under a one-instance top, the worst hold at
+  FF is +3.6 ps, at `scan_in[0]`.
+- The grade's leakage at TT is 0.605 mW, over the plan's 0.600 mW.
 - Every power figure rests on the kit's abstract SRAM view, whose clock
   energy does not depend on the enable. With a macro whose clock energy
   followed its enable, the SRAM clock gates would save nothing, and the
@@ -138,20 +138,22 @@ that the release runs recorded.
 - The ECO stage takes out the hold buffers that the extraction shows to be
   spare. The rest answer the SRAM inputs' 50 ps hold, the scan inputs' hop
   and skew, and the port registers' budget (plan, "Hold buffers at their
-  cause"), which are not mended at the tree. Release 1.2.2's tree clocks
-  the context RAM1 and FFT RAM1 later against their launching flops than
-  release 1.2.1's did: with the same step, release 1.2.1's 1.0 GHz layout
-  would keep 3,573 hold buffers, against 3,868 here.
+  cause"), which are not mended at the tree. How many stay follows each
+  layout's tree: 3,868 and 3,904 at 1.0 GHz in releases 1.2.3 and 1.2.4,
+  3,846 and 4,100 in the grade.
 - The detailed router does not repeat exactly between builds on 8 threads
   (`runs/repeat_1000.rst`), so a rebuild can differ from the release by a few
   nets and a few tenths of a picosecond. Two builds of the 1.0 GHz block in
-  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.3 ran the
-  ECO stage on release 1.2.2's final-stage databases; its commit was not
-  built from synthesis.
-- DRC judges windows of 10 um. On the release layouts, sign-off's draws and
-  10 seeded draws judged 149 of the 153 drawable windows of the 1.0 GHz
-  block and 147 of the grade's, each with no judged marker; release
-  1.2.2's other three seeds were not run. The 45 windows over the four
+  release 1.2 (builds 3 and 4) did repeat exactly. Release 1.2.4 was built
+  from synthesis. Its grade keeps the layout that the ECO stage made before
+  the stage gained its new session; the stage's path for that layout, with
+  no pin without access, is the same.
+- The 1.0 GHz block's ECO stage met a pin without an access point
+  (`u_slicer.sequence_x[1]_reg/SE`) in both of its builds. The second
+  session routes it clean, at the cost of one more run of the stage, about
+  30 minutes.
+- DRC judges windows of 10 um. On the release layouts, sign-off's draw
+  judged 40 of the die's 198 windows, with no judged marker. The 45 windows over the four
   SRAMs are never drawn, since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are

@@ -240,6 +240,10 @@ What stays open
 
 - Setup at SS is +15.1 ps at 1.0 GHz and +13.0 ps in the grade, under the
   route stage's 20 ps margin, on LMS update products.
+- The 1.0 GHz block's worst hold is a scan input's path at every corner
+  (+10.6, +9.7 and +8.0 ps at SS, TT and FF), and read back from the views
+  under a one-instance top it is +3.6 ps at FF (``scan_in[0]``), against
+  +20.7 ps in release 1.2.3.
 - The grade's leakage at TT is 0.605 mW, over the plan's 0.600 mW.
 - Hold buffers stay at the clock tree's arrivals. The ECO stage takes out
   the spare ones; the need that the tree's arrivals at the SRAM gates, the

@@ -219,8 +219,8 @@ database (`make early`). The grade's placement, floorplan check and early
 sign-off (`make grade-1100 TARGET=flow-check` and `TARGET=early`) are not in
 CI: with them, a trial of `.ci/run` on a clean clone took 21.9 minutes at 8
 threads, over the 20 minutes that CI aims at. They run in `make signoff-1100`.
-A clean-clone trial of `.ci/run` at release 1.2.3's commit (688becd)
-passed in 14.2 minutes at 4 threads, beside the release's sign-off runs.
+A clean-clone trial of `.ci/run` at release 1.2.4's commit (336e530)
+passed in 18.0 minutes at 4 threads, beside the release's DRC draws.
 
 Each grade builds into its own folder: the 1.0 GHz block into `build/flow`,
 the grade into `build/flow_1100`. Any flow target runs for the grade as

@@ -264,8 +264,9 @@ DRC coverage
 ------------
 
 Sign-off's DRC judges a draw of 40 of the die's 198 windows of 10 um. On the
-release 1.2.4 layouts, sign-off's draw judged its 40 windows with no judged
-marker. On the release 1.0.1
+release 1.2.4 layouts, sign-off's draws and 13 seeded draws judged 151 of the
+153 windows that sign-off draws on the 1.0 GHz block and 149 on the grade,
+with no judged marker. On the release 1.0.1
 layout, the release run's draw and 13 seeded draws judged every
 window that sign-off draws, 153 in all, with no judged marker. The 45
 windows over the four SRAMs are never drawn, since the SRAMs have no layout.

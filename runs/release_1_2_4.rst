@@ -229,11 +229,17 @@ DRC
 ---
 
 Sign-off's own draw judged 40 of each layout's 198 windows with no judged
-marker, in the ``--record`` run and again in the ``--release`` run. The
-seeded draws (``signoff run signoff/GRADE.toml -D flow=FLOW --only drc
---seed K --out DIR -j 2``) were still running when this record was
-written. The 45 windows over the SRAMs are never drawn, since the SRAMs
-have no layout. LVS is clean on both grades.
+marker, in the ``--record`` run and again in the ``--release`` run. Seeded
+draws (``signoff run signoff/GRADE.toml -D flow=FLOW --only drc --seed K
+--out DIR -j 2``, two or three at a time on each layout) were run with
+release 1.2.2's 13 seeds (41, 53, 17, 34, 8, 38, 49, 11, 43, 59, 48, 4 and
+5), and each ended with no judged marker. With sign-off's draws they judged
+151 of the 153 windows that sign-off draws on the 1.0 GHz layout, and 149
+of 153 on the grade's. Windows 0,9 and 17,7 of the 1.0 GHz layout and 0,9,
+0,10, 2,0 and 17,7 of the grade's were never judged
+(``runs/excerpts/release_1_2_4_drc_windows.txt``). The 45 windows over the
+SRAMs are never drawn, since the SRAMs have no layout. LVS is clean on both
+grades.
 
 What stays open
 ---------------

@@ -108,7 +108,7 @@ release 1.2.4 layouts (run release-1.2.4). Figures in parentheses are release
 | IR drop | 3% per rail | 0.69% | 0.71% | sign-off |
 | wire length | - | 257,451 um | 260,216 um | sign-off |
 | routing | no overflow, M1 to M7 | no overflow, 0 violations, no net above M7 | no overflow, 0 violations, no net above M7 | flow, sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in sign-off's draw of 40 windows; LVS clean | 0 judged markers in sign-off's draw of 40 windows; LVS clean | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in 151 of the 153 drawn windows (sign-off's draws and 13 seeded draws); LVS clean | 0 judged markers in 149 of the 153 drawn windows (the same draws); LVS clean | sign-off |
 | throughput | 1 symbol per cycle | 1.0 | 1.0 | sign-off bench |
 | acquisition hold | at most 1,400 cycles | 1,093 | 1,093 | sign-off bench |
 | payload symbol errors | 0 at offsets to 1/8 of the symbol rate | 0 | 0 | sign-off bench |
@@ -152,8 +152,9 @@ that the release runs recorded.
   (`u_slicer.sequence_x[1]_reg/SE`) in both of its builds. The second
   session routes it clean, at the cost of one more run of the stage, about
   30 minutes.
-- DRC judges windows of 10 um. On the release layouts, sign-off's draw
-  judged 40 of the die's 198 windows, with no judged marker. The 45 windows over the four
+- DRC judges windows of 10 um. On the release layouts, sign-off's draws and
+  13 seeded draws judged 151 of the 153 drawable windows of the 1.0 GHz
+  block and 149 of the grade's, each with no judged marker. The 45 windows over the four
   SRAMs are never drawn, since the SRAMs have no layout.
 - The SPEF comes from one extraction rule set for every corner, and the SRAMs
   have a typical view only, so paths through an SRAM at SS and FF are
